@@ -1,0 +1,658 @@
+Kawarau-DPD specification
+=========================
+
+Kawarau-DPD is the transmit digital predistorter of one channel of our 4T4R
+RF-sampling transceiver for small-cell radio units. The transceiver carries
+four of them. Each takes two complex samples per 1.0 GHz core_clk cycle
+(2 GS/s) from the band combiner, adds third- and fifth-order memory-polynomial
+distortion terms to the delayed linear path, and drives four 16-bit DAC lanes
+with forwarded lane clocks. On command it captures one 512-cycle segment of
+input, feedback and basis samples into seven SRAMs, runs one damped
+Gauss-Newton iteration on them, and leaves the new coefficients in a shadow
+bank that the host makes active with a swap.
+
+The block is implemented flat, as one level called ``kawarau_dpd``, in ASAP7
+with OpenROAD-flow-scripts and our own floorplan, power grid, clock and repair
+scripts. It is about 50,000 cells plus seven SRAM macros.
+
+Where it sits
+-------------
+
+- West: the band combiner, which sums both carriers at 2 GS/s. It sends
+  samples and in-band configuration words and receives read responses on a
+  status stream.
+- East: the digital front end of the RF DAC, which takes four 16-bit lanes,
+  each with its own forwarded clock, and absorbs the skew between lanes in its
+  FIFO.
+- South: the observation ADC, which forwards fb_clk with its feedback samples.
+- North: the synchronous reset and the scan ports from the top.
+
+Every port, register and stream is specified in :doc:`interface`.
+
+Normal operation
+----------------
+
+- Every cycle in which the combiner sends a sample pair, the pair enters the
+  datapath. The basis generator forms the distortion terms of each phase, the
+  product fabric multiplies them by the active coefficients across both phases
+  and all tap delays, and the rounded sum is added to the delayed linear path
+  with saturation. The pair leaves on the DAC lanes at a fixed latency, and the
+  path never stalls. The formats and stages are in
+  :doc:`datapath`.
+- Idle and configuration cycles enter the datapath as zero sample pairs.
+- To adapt, the host sends a trigger. The block captures the next 512 cycles of
+  input, the Jacobian rows from the basis generator and the feedback aligned by
+  the configured loop delay, then computes one damped Gauss-Newton update and
+  writes it into the shadow bank. The status register then shows READY, and
+  the host sends a swap, which makes the update active on one sample-pair
+  boundary. The formats and the sequence are in :doc:`adaptation`.
+- Register behaviour, the reset handshake, the feedback link and the capture
+  sequence are in :doc:`control`.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 30 26
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+     - Reaches
+   * - core_clk
+     - port core_clk, west
+     - 1.0 ns
+     - main clock
+     - every core register, the SRAMs, the lane registers
+   * - fb_clk
+     - port fb_clk, south, forwarded by the observation ADC
+     - 1.0 ns
+     - mesochronous with core_clk, timed as asynchronous
+     - feedback pin registers and the FIFO write side
+   * - dac_lclk0 to dac_lclk3
+     - generated on the ports dac_lclk[3:0], east
+     - 1.0 ns
+     - inverted core_clk, synchronous, func mode only
+     - the DAC, one per lane
+   * - scan_clk
+     - port scan_clk, north
+     - 10 ns
+     - shift mode only, through both clock multiplexers
+     - every register
+
+Both input clocks pass a clock multiplexer (``dpd_clock_mux``) before their
+trees, so that scan_mode can select scan_clk. Because fb_clk is mesochronous,
+the feedback FIFO is an elastic buffer whose fill is held near half full, not
+a rate-matching FIFO.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Core tree
+     - Feedback tree
+     - Lane clocks
+   * - func
+     - 0
+     - 0
+     - core_clk
+     - fb_clk
+     - inverted core_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+     - held low
+
+The block has full scan. After synthesis our own script replaces every
+flip-flop by a scan flip-flop (SDFH), and the chains are stitched by placement
+into eight chains: chains 0 to 6 hold the core_clk registers and chain 7 the
+fb_clk registers, balanced within 5%. The clock gates (``dpd_clock_gate``,
+ICG cells) gate the capture and adaptation units when they are idle, and their
+SE pins are driven by scan_en.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 42 12
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+     - Cells, planned at MEM_DEPTH = 2
+   * - Input stage
+     - dpd_input
+     - core_clk
+     - registers the west pins, separates samples from configuration words
+     - 800
+   * - Configuration and status
+     - dpd_csr
+     - core_clk
+     - register map, both coefficient banks, read responses
+     - 2,500
+   * - Basis generator, two instances
+     - dpd_basis
+     - core_clk
+     - envelope powers and the two basis terms of each phase
+     - 8,000 for both
+   * - Product fabric
+     - dpd_fabric
+     - core_clk
+     - tap delay lines across both phases, coefficient products, tap sum,
+       saturating add to the linear path
+     - 30,000
+   * - Output stage
+     - dpd_output
+     - core_clk
+     - lane registers and the four lane-clock cells
+     - 400
+   * - Feedback receive
+     - dpd_fb_rx
+     - fb_clk, core_clk
+     - pin registers, reset handshake, 8-entry asynchronous FIFO with Gray
+       pointers used as an elastic buffer
+     - 1,300
+   * - Capture
+     - dpd_capture
+     - core_clk
+     - trigger, loop-delay alignment, port multiplexers and writes of the
+       seven SRAMs
+     - 1,100
+   * - Adaptation
+     - dpd_adapt
+     - core_clk
+     - error former, complex MAC, Gram and gradient accumulators, damping,
+       sequenced solve, shadow-bank write
+     - 11,000
+   * - Wrappers
+     - dpd_sram_256x64, dpd_sram_256x128, dpd_clock_gate, dpd_clock_mux,
+       dpd_sync, dpd_lane_clock
+     -
+     - the only places where kit cells and macros appear
+     -
+
+The planned total is 55,100 cells at synthesis. The adaptation unit is the
+only control-heavy unit. Everything else is a pipeline.
+
+Sizing parameter
+----------------
+
+MEM_DEPTH is the largest tap delay of the memory polynomial, in samples. At
+MEM_DEPTH = 2 every sample has taps at delays 0, 1 and 2, so every output
+sample uses N = 2 x 3 = 6 complex coefficients (b3 and b5 at three delays). At
+MEM_DEPTH = 1, N = 4.
+
+We choose MEM_DEPTH from the first synthesis at full size. It is set to 1 or 2,
+whichever comes nearest 50,000 placed instances (standard cells without taps
+and fill). DIST_WIDTH, the width of the distortion terms, is 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells at synthesis, MEM_DEPTH = 2
+     - to be recorded from the first synthesis
+   * - cells at synthesis, MEM_DEPTH = 1
+     - to be recorded from the first synthesis
+   * - MEM_DEPTH chosen
+     - to be recorded from the first synthesis
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 34 14 14
+
+   * - Instances
+     - Macro
+     - Contents
+     - Writer
+     - Readers
+   * - u_cap_in0, u_cap_in1
+     - fakeram_256x64
+     - predistorter input, segment cycles 0 to 255 and 256 to 511
+     - capture
+     - adaptation, readback
+   * - u_cap_fb0, u_cap_fb1
+     - fakeram_256x64
+     - aligned feedback words, same split, 56 of 64 bits used
+     - capture
+     - adaptation, readback
+   * - u_jac0, u_jac1, u_jac2
+     - fakeram_256x128
+     - one 384-bit Jacobian row per even segment cycle
+     - capture, from the basis generators
+     - adaptation, readback
+
+The capture unit holds the port multiplexers of all seven memories and
+registers every SRAM input pin. The capture writes during a capture, the
+adaptation reads during the iteration, and the host reads back over the status
+stream while neither runs. Readback is also how the macros are tested in
+production, since there is no memory BIST. The row layouts are in
+:doc:`interface`.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle, taller north to south than it is wide, at 53%
+utilization including the macros. The samples flow west to east through the
+middle of the core, and the SRAMs form a band along the north edge.
+
+::
+
+                                    north pins east of the band: core_rst_n, scan_*
+    +---------+----+---------+---------+----+---------+----+---------+------------+
+    | cap_in0 |    |         |         |    |         |    | cap_fb0 |            |
+    |        p| ch |p  jac0  |  jac1  p| ch |p  jac2  | ch |p        |            |  84 um
+    | cap_in1 |    |         |         |    |         |    | cap_fb1 |            |
+    +---------+----+---------+---------+----+---------+----+---------+            |
+    |   capture and Jacobian row staging       |   adaptation                     |
+  W +-----------------------------------------------------------------------------+  E
+    | input  | basis phase 0  | coefficient products    | tap sum and sat   | out |
+    | csr    | basis phase 1  |                         |                   |lanes|
+    +-----------------------------------------------------------------------------+
+    |                   feedback receive and FIFO                                 |
+    +-----------------------------------------------------------------------------+
+                            south: fb_clk, fb_data, fb_valid
+
+    |<-------------------- macro band, 125.6 um -------------------->|
+    |<---------------------------- core, about 150 um --------------------------->|
+    p = SRAM pin edge (M4), ch = pin channel of at least 14 um
+
+- The combiner pins sit on the west edge at the height of the input stage, and
+  the input and status registers sit right at those pins.
+- The DAC pins sit on the east edge at the height of the output lanes. Each
+  lane's 16 data pins sit beside its lane clock pin.
+- The feedback pins sit on the south edge, with the feedback pin registers and
+  the FIFO write side right behind them.
+- The macros are flush with the north edge, and all their pins are on one
+  vertical edge on M4. cap_in faces jac0 across the first channel, jac0 and
+  jac1 sit back to back, jac1 faces jac2 across the second channel, and
+  cap_fb faces the back of jac2 across the third.
+- The Jacobian SRAMs sit over the basis generators, so the 384-bit row bus
+  runs north into the channels and does not cross the multiplier array.
+- The adaptation unit sits under the east half of the band, between the
+  Jacobian and feedback capture SRAMs that it reads.
+- The FIFO output crosses the core northward to the feedback capture SRAMs
+  through two register stages.
+- Pins are placed by script per edge and group, and macros by query with
+  place_macro, not by the stock macro placer. No pin sits over a macro.
+
+Clocking
+--------
+
+- core_clk enters on the west edge and passes ``u_core_clock_mux`` before the
+  tree. The tree is capped at 350 ps insertion delay and 80 ps skew. The SRAM
+  clock pins hang on the register tree, not on a separate macro tree.
+- fb_clk enters on the south edge and passes ``u_fb_clock_mux``. Its tree
+  serves only the feedback pin registers and the FIFO write side beside the
+  south pins, so we plan its insertion delay near 100 ps. The same caps apply.
+- Each lane clock is made by one forwarding cell (a NOR2 that inverts
+  core_clk and is held low when scan_mode is 1) and a delay cell matched to
+  the clock-to-output delay of the lane registers. Both are driven from the
+  same leaf clock net as that lane's 16 output registers. All four lanes use
+  the same cells.
+- The crossings from fb_clk to core_clk are the FIFO's Gray pointers and the
+  reset and status flags, each through ``dpd_sync``. The FIFO words themselves
+  are qualified by the synchronized pointers.
+- Every flip-flop has a synchronous reset or none. core_rst_n is synchronous
+  to core_clk. The feedback domain is reset by a level request from the core
+  with an acknowledge, as described in :doc:`control`.
+
+Power grid
+----------
+
+- Rails on M1 and M2, straps on M5, M6 and M7. Nothing is drawn on M8 or M9,
+  which carry the top's grid.
+- The supply pins are the M7 straps, which any top pitch can reach with vias.
+  Signals also stay on M7 and below.
+- The SRAM supply pins on M4 are reached by M5 straps in a macro grid.
+- The strap pitches are set in the power grid script from the IR budget below.
+
+Main sizes and margins
+----------------------
+
+Sample formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits per part
+   * - input sample, DAC output
+     - Q1.15
+     - 16
+   * - feedback sample
+     - Q1.13
+     - 14
+   * - basis terms in the fabric (DIST_WIDTH = 12)
+     - Q1.11
+     - 12
+   * - coefficients in both banks
+     - Q2.14, of which the fabric uses the 12 most significant bits
+     - 16
+   * - Jacobian copies and errors
+     - Q1.15, saturated to +-(2^15 - 1)
+     - 16
+   * - Jacobian field in an SRAM row
+     - the 16-bit copy, sign-extended
+     - 384 / (4N)
+   * - Gram and gradient accumulators
+     - integer, 27 complex entries
+     - 40
+
+- A Jacobian row holds both phases of one cycle, N complex values each, so
+  2 x N x 2 parts x JW = 384 bits. That gives JW = 384 / (4 x 6) = 16 at
+  MEM_DEPTH = 2 and 384 / (4 x 4) = 24 at MEM_DEPTH = 1. The row is exactly
+  three 128-bit words.
+- Accumulator headroom. A product of two 16-bit complex values saturated to
+  +-(2^15 - 1) is at most 2 x (2^15 - 1)^2, which is below 2^31. Shifted
+  right by 2 bits it is below 2^29, and 512 of them stay below 2^38, half of
+  the 40-bit signed range. Without the shift, full-scale input would wrap.
+- The full formats, with every rounding, are in :doc:`datapath` and
+  :doc:`adaptation`. The bit-exact model fixes them.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Cycles
+   * - input register
+     - dpd_input
+     - 1
+   * - envelope squares
+     - dpd_basis
+     - 2
+   * - e4 and b3
+     - dpd_basis
+     - 2
+   * - b5
+     - dpd_basis
+     - 2
+   * - coefficient products
+     - dpd_fabric
+     - 2
+   * - tap sum
+     - dpd_fabric
+     - 2
+   * - saturating add
+     - dpd_fabric
+     - 1
+   * - output register
+     - dpd_output
+     - 1
+   * - total, combiner pins to DAC pins
+     -
+     - 13
+
+The specification's limit is 15 cycles, so 2 cycles are left for wire stages
+should the floorplan need them. None is planned. The linear path is delayed
+to match, and the latency is fixed at 13 whatever the traffic.
+
+Iteration cycle budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Worst case at MEM_DEPTH = 2, from the trigger to the last shadow-bank write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - input capture, 512 cycles
+     - 512
+   * - feedback capture ends after the loop delay, at most 511 samples
+     - 256
+   * - reciprocal of the PA linear gain, during the capture
+     - 0
+   * - Gram and gradient, 256 rows x 2 phases x (21 + 6) MAC operations
+     - 13,824
+   * - damping added to the 6 diagonal entries
+     - 6
+   * - LDL^H solve with forward and back substitution, 6 reciprocals on the
+       sequential divider
+     - 800 at most
+   * - pipeline fill and bank write
+     - 50
+   * - total
+     - 15,448
+
+The specification's limit is 16,000 cycles, which leaves 552 cycles (3.5%).
+The error former is sequential and uses the 27 MAC cycles of each sample, so it
+adds no cycles. At MEM_DEPTH = 1 the Gram step shrinks to 256 x 2 x (10 + 4)
+= 7,168 cycles.
+
+Outline
+~~~~~~~
+
+Placed area grows over the synthesized area through the scan flip-flops, the
+clock tree, hold buffers on about 700 SRAM inputs, and the taps. We size the
+core as:
+
+    core = (1.15 x scan-netlist cell area + taps + macros) / 0.53
+
+- Macros: 4 x 16.72 um x 42 um + 3 x 16.72 um x 84 um = 2,809.0 + 4,213.4 =
+  7,022.4 um².
+- Standard cells: 9,000 um² at synthesis (estimate).
+- Taps: about 200 um² (837 rows of 0.27 um, about 8 TAPCELL cells of
+  0.029 um² per row at a 25 um tap distance, end caps included).
+- With the synthesized area in place of the scan netlist, the formula gives
+  (1.15 x 9,000 + 200 + 7,022) / 0.53 = 33,155 um².
+- We plan 150 um by 226 um (33,900 um², 3:2). Solved backwards, it holds a
+  scan netlist of (0.53 x 33,900 - 7,022 - 200) / 1.15 = 9,343 um², which
+  leaves 343 um² for the growth of the flip-flops under scan (SDFHx1 at
+  0.3645 um² against DFFHQNx1 at 0.2916 um², so about 4,700 flip-flops).
+- Outside the macros the cells then fill (17,967 - 7,022) / (33,900 - 7,022)
+  = 41% of the area, which leaves room for the buffers in the channels.
+
+These figures are estimates. They are replaced by a trial placement of the
+frozen RTL with the clock tree and hold repair, and the outline is fixed at RTL
+freeze from that placement.
+
+Macro band
+~~~~~~~~~~
+
+- Five macro columns (the stacked cap_in pair, jac0, jac1, jac2 and the
+  stacked cap_fb pair), each 16.72 um wide, and three pin channels of at least
+  14 um: 5 x 16.72 + 3 x 14 = 83.6 + 42 = 125.6 um.
+- Height: 2 x 42 um for a stacked 256x64 pair and 84 um for a 256x128, so the
+  band is 84 um deep.
+- In a 150 um core, 150 - 125.6 = 24.4 um of the width stays free for cells
+  and the north pins east of cap_fb, and 226 - 84 = 142 um of the height stays
+  below the band for the datapath.
+
+Combiner budgets
+~~~~~~~~~~~~~~~~
+
+The 650 ps input and output delays on the west ports leave 1,000 - 650 =
+350 ps, and 320 ps after the 30 ps setup uncertainty, for the wire between a
+pin and its register and that register's setup time or clock-to-output delay.
+The input registers of cmb_in and the output registers of cmb_st therefore sit
+at the west pins with no logic in front of or behind them. The budgets count
+from the mean arrival of core_clk at the port registers.
+
+Lane window
+~~~~~~~~~~~
+
+- At the pins, every data edge of a lane must lie within +-30 ps of its lane
+  clock's falling edge, at SS and FF. The DAC samples on the lane clock's rising
+  edge, mid-bit.
+- A lane's data and its clock leave the same core_clk edge through the same
+  leaf, so source jitter is common to both. The lane clocks therefore carry
+  the 8 ps uncertainty on both sides instead of 30 ps for setup, which leaves
+  +-22 ps timed in STA, with the 5% OCV derates on top on the part of the two
+  paths that is not shared.
+- At SS a lane register's clock-to-output lags a bare forwarding cell by about
+  50 ps (LVT), which alone breaks the window. The delay cell in each lane-clock
+  path is matched to that clock-to-output, with the same cells in all four
+  lanes.
+- The lane registers, their buffers and the lane-clock cells may be SLVT.
+- Lane to lane, 80 ps is allowed and absorbed by the DAC's FIFO. Our own
+  script measures it in the per-lane skew table.
+
+Feedback window
+~~~~~~~~~~~~~~~
+
+- fb_data and fb_valid are valid from 300 ps before to 300 ps after the
+  fb_clk rising edge at the pins.
+- With t_ins the fb_clk insertion delay to the pin registers and t_data the
+  path from a data pin to its register:
+
+  - setup margin = 300 ps + t_ins - t_data - setup time - 30 ps
+  - hold margin = 300 ps + t_data - t_ins - hold time - 8 ps
+
+- At the planned t_ins of about 100 ps both margins stay near 200 ps plus or
+  minus the short pin path, so no delay tuning is planned. The measured
+  margins are open until the routed database exists.
+
+IR budget
+~~~~~~~~~
+
+- The specification's limit is 3% of the typical supply per rail: 3% of
+  0.70 V = 21 mV on VDD and 21 mV on VSS.
+- The SRAMs count at 4 mW per 256x64 and 6 mW per 256x128: 4 x 4 + 3 x 6 =
+  34 mW, or about 49 mA at 0.70 V, drawn through the M5 macro grid of the
+  north band.
+- The standard-cell power is taken from the sustained workload on the final
+  netlist with parasitics. It is open until that run.
+- The sources are the points where the top's M8 straps cross our M7 straps. We
+  assume the top's M8 pitch until the chip's grid is known. The drop that we
+  report holds only for that assumption, and the top's own drop down to our M7
+  straps adds to it, so the chip's budget is shared between the two levels.
+
+Timing plan
+-----------
+
+- Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V), with
+  extracted parasitics.
+- OCV: 5% derates, early and late, on cells and nets. The SRAM macros have a
+  typical view only, so they take 10%, and their figures are estimates.
+- Uncertainty: 30 ps for setup and 8 ps for hold on every clock, except the
+  lane clocks, which carry 8 ps on both sides as derived above.
+- Port budgets as in :doc:`interface`. The feedback and lane budgets are
+  checked against the clock at the pins.
+- The lane clocks are generated clocks on their ports with ``-invert``. The
+  data is checked against the falling edge with a multicycle of 0 for setup and
+  -1 for hold.
+- The crossings from fb_clk to core_clk are bounded by a maximum delay with the
+  clock latencies ignored, and their hold checks are false paths. No crossing
+  is cut with a clock group.
+- func mode holds scan_mode and scan_en at 0, shift mode holds both at 1. Each
+  mode is timed at both corners.
+- The Gram accumulator's 40-bit add is the one single-cycle loop. The ring of
+  27 entries rotates by one entry per MAC operation, so the adder reads only the
+  head of the ring and no read multiplexer sits in the loop.
+- Every timing exception has a written reason next to it.
+
+SLVT share
+~~~~~~~~~~
+
+Cells are LVT and RVT, with SLVT at most 32% of the cells, which is about
+16,000 of 50,000. We plan SLVT for the lane cells and otherwise only where
+repair needs it, on the west input paths or the accumulator loop. Our own
+script counts the share on the routed database. The measured share is open.
+
+Verification and sign-off plan
+------------------------------
+
+This specification and the bit-exact Python model in ``model/`` come before the
+RTL. The model fixes every datapath and adaptation format, and the testbench
+compares the DAC lanes, the captured memories and the coefficient updates with
+it.
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench is written from this specification by
+another author than the RTL. It has at most twelve runs, which take less than
+40 s together. It does not reach inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - test=workload
+     - sustained sample traffic with configuration words inside it, DAC lanes
+       against the model, prints FIGURE samples_per_cycle and FIGURE
+       latency_cycles, gives the activity for power
+   * - test=registers
+     - every register and field, reset values, access, BAD_COMMAND, read
+       latency, back-to-back reads, SRAM readback
+   * - test=iteration
+     - capture and one iteration against the model, odd loop delay,
+       full-scale input, prints FIGURE iteration_cycles
+   * - test=resets
+     - each reset alone in mid-traffic with an access in the first cycle after
+       it ends, a one-cycle core reset, fb_clk starting late
+   * - test=feedback
+     - fb_clk phase swept through the core_clk edge, fb_valid gaps outside the
+       captured words, a forced slip
+   * - test=capture_faults
+     - fb_clk stopped mid-capture, an invalid feedback word in the capture,
+       trigger while the link is down, overflow and underflow
+   * - test=tones
+     - single tones at -6 and -20 dBFS, an all-zero capture
+   * - test=collisions
+     - every case of the collision table in :doc:`interface`
+
+Each reset is tested alone in mid-traffic, with an access in the first cycle
+after it ends.
+
+Sign-off
+~~~~~~~~
+
+The installed command ``signoff`` with ``signoff/kawarau_dpd.toml`` is the
+sign-off. It checks the testbench on the RTL and on both netlists, coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at
+the slow and fast corners with extracted parasitics and 5% OCV, port budgets
+and skew at the port registers, slew, capacitance and fanout, placement,
+routing, the power grid, static IR drop, DRC and LVS. The specification's
+limits are in ``signoff/kawarau_dpd.limits.toml``, and the outline joins them
+at RTL freeze.
+
+Our own scripts cover the rest:
+
+- a scan shift simulation through every chain
+- a short four-state simulation (Icarus) in which no control output is unknown
+  after reset
+- clock skew and insertion delay of both trees
+- the per-lane skew table at SS and FF
+- the latency check on the routed database
+- the SLVT share
+- utilization and the floorplan targets (keep-outs, pin sides, macro
+  orientation, chains, routing layers), held on the placed design in CI
+
+The block is one level, so there is no timing across levels to check. The
+design is done when one run gives SIGNOFF PASS and the skew table and the
+latency check pass on the same routed database. Until then every miss stands in
+``signoff/pending`` with its figure.
+
+CI runs on every landing: ``signoff run --only lock,design,bench`` (with
+mutants from the first landing whose testbench passes, and coverage from RTL
+freeze), the flow through global placement, ``signoff run --early`` on the
+placed database, and the floorplan check. ``make signoff`` rebuilds everything
+from a clean checkout to GDS and runs the command and our scripts. It runs
+outside CI.
+
+Figures that rest on the abstract SRAM models (fakeram) are estimates.
