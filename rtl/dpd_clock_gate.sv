@@ -1,0 +1,16 @@
+// Clock gate for an idle unit, built on the kit's integrated clock gating cell.
+module dpd_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gclk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+      .CLK (clk),
+      .ENA (enable),
+      .SE  (test_enable),
+      .GCLK(gclk)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// 256 x 128 single-port SRAM, the kit's fakeram macro.
+module dpd_sram_256x128 (
+    input  logic         clk,
+    input  logic         ce,
+    input  logic         we,
+    input  logic [7:0]   addr,
+    input  logic [127:0] wd,
+    output logic [127:0] q
+);
+
+  fakeram_256x128 u_ram (
+      .clk    (clk),
+      .ce_in  (ce),
+      .we_in  (we),
+      .addr_in(addr),
+      .wd_in  (wd),
+      .rd_out (q)
+  );
+
+endmodule
