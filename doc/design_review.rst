@@ -130,8 +130,9 @@ Findings
 Further cases
 -------------
 
-Four more cases came up when the plan was read against the interfaces while
-they were fixed. They are handled the same way.
+Five more cases came up when the plan was read against the interfaces while
+they were fixed, and while the units were tested. They are handled the same
+way.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,15 @@ they were fixed. They are handled the same way.
        taps. The promise of a zero output is withdrawn.
      - test=workload (configuration words inside the traffic, DAC lanes
        against the model)
+   * - C5
+     - The core's view of the FIFO fill lags the true occupancy by the two
+       synchronizer stages, so a synchronized fill of 4 means about 6 words in
+       the 8-entry FIFO. With fb_clk 2% fast, words were overwritten while the
+       synchronized fill still read 6, which lies inside the slip window, and
+       no flag was raised.
+     - medium
+     - A synchronized fill of 6 or more counts as OVERFLOW, which fails a
+       capture and takes the link down. The start fill of 4 and the slip
+       window of 2 to 6 stay. A drift of one word either way raises nothing.
+     - test=capture_faults (OVERFLOW) and the feedback receiver's unit run
+       with fb_clk 2% fast and slow
