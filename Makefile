@@ -1,0 +1,80 @@
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+VARIANT ?=
+WORK := build/flow$(if $(VARIANT),-$(VARIANT))
+RESULTS := $(WORK)/results/asap7/kawarau_dpd/base
+HASHES := $(WORK)/hashes
+NUM_CORES := 8
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS from a design's
+# config, so the whole list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
+FLOORPLAN_INPUTS := flow/config.mk flow/pre_floorplan.tcl flow/scan_replace.tcl \
+	flow/pins.tcl flow/macros.tcl flow/power_grid.tcl
+PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/lane_ports.tcl \
+	flow/check_placement.tcl constraints/func.sdc constraints/shift.sdc
+
+.PHONY: synth floorplan place cells early check-floorplan timing clean-flow FORCE
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# CONTENT HASHES
+# A stage's hash file is rewritten only when the content of its inputs, the flow
+# command or an earlier stage's inputs change, so file dates never rerun a stage.
+define content_hash
+	@mkdir -p $(HASHES)
+	@{ echo "$(ORFS)"; sha256sum $(2); cat $(3) /dev/null; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(HASHES)/synth: FORCE
+	$(call content_hash,$@,$(SYNTH_INPUTS))
+
+$(HASHES)/floorplan: $(HASHES)/synth FORCE
+	$(call content_hash,$@,$(FLOORPLAN_INPUTS),$(HASHES)/synth)
+
+$(HASHES)/place: $(HASHES)/floorplan FORCE
+	$(call content_hash,$@,$(PLACE_INPUTS),$(HASHES)/floorplan)
+
+# STAGES
+$(RESULTS)/1_synth.odb: $(HASHES)/synth
+	rm -f $@
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(HASHES)/floorplan $(RESULTS)/1_synth.odb
+	rm -f $@
+	$(ORFS) do-floorplan
+
+# The placed database is held to its constraints in both modes right after global placement.
+$(RESULTS)/3_place.odb: $(HASHES)/place $(RESULTS)/2_floorplan.odb
+	rm -f $@
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_func CHECK_SDC=constraints/func.sdc CHECK_ENDPOINTS=1
+	$(ORFS) run RUN_SCRIPT=flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_shift CHECK_SDC=constraints/shift.sdc CHECK_ENDPOINTS=0
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# REPORTS AND CHECKS
+cells: $(RESULTS)/1_synth.odb
+	$(ORFS) run RUN_SCRIPT=scripts/cell_count.tcl RUN_LOG_NAME_STEM=cells COUNT_DATABASE=$(RESULTS)/1_synth.odb
+
+timing: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=scripts/unit_timing.tcl RUN_LOG_NAME_STEM=3_place_timing TIMING_DATABASE=$(RESULTS)/3_place.odb
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(RESULTS)/3_place.odb
+
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/kawarau_dpd.toml --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(WORK)
+
+FORCE:
