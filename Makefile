@@ -78,3 +78,5 @@ clean-flow:
 	rm -rf $(WORK)
 
 FORCE:
+
+include mk/signoff.mk

@@ -23,6 +23,16 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# SHIFT-MODE PORT BUDGETS
+# The specification budgets the combiner, DAC and feedback ports in func mode
+# only. In shift mode the tester drives and strobes them on scan_clk like the
+# north ports, so they get the north ports' 500 ps.
+[[timing.port]]
+name = ["core_clk", "fb_clk", "cmb_in_*", "cmb_st_*", "fb_data*", "fb_valid", "dac*_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,45 @@
+Runs
+====
+
+One line per run that decided something. WNS and TNS are setup at SS unless
+noted; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`01-first-synthesis`
+     - 3c58a9e
+     - synthesis, both depths
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,986 cells at depth 1
+   * - :doc:`02-placement`
+     - 98a62f0
+     - detailed placement
+     - +31.7 internal, -108.7 lanes (ideal clocks)
+     - -5,969 (lanes only)
+     - -
+     - -
+     - -
+     - 34,517 core, 48.0% used
+   * - :doc:`03-function`
+     - d2193d8
+     - lock, design, bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
