@@ -203,11 +203,18 @@ and fill). DIST_WIDTH, the width of the distortion terms, is 12.
    * - Figure
      - Value
    * - cells at synthesis, MEM_DEPTH = 2
-     - to be recorded from the first synthesis
+     - 84,262
    * - cells at synthesis, MEM_DEPTH = 1
-     - to be recorded from the first synthesis
+     - 66,703 (8,986 um2 of standard cells)
+   * - cells placed, MEM_DEPTH = 1
+     - 65,377, taps not counted
    * - MEM_DEPTH chosen
-     - to be recorded from the first synthesis
+     - 1
+
+Both depths lie above 50,000, and MEM_DEPTH = 1 lies nearest, so it is the
+default of ``kawarau_dpd``. The area agrees with the plan's 9,000 um2, the count
+does not, because the speed-mapped arithmetic uses many small cells. The
+first-synthesis record in runs/ gives the counts by unit.
 
 Memories
 --------
@@ -553,6 +560,16 @@ Timing plan
 - The lane clocks are generated clocks on their ports with ``-invert``. The
   data is checked against the falling edge with a multicycle of 0 for setup and
   -1 for hold.
+- The two lane multicycles are exceptions between core_clk and its own
+  generated clock, and they are true. Each lane register launches on the
+  core_clk rising edge, and its lane clock is core_clk inverted, so the lane
+  clock's falling edge is that same launching edge seen through the forwarding
+  cell. The DAC samples on the following rising edge, half a period later. The
+  checks therefore belong on the falling edge that coincides with the launch,
+  which is what multicycle 0 (setup) and -1 (hold) select. The testbench
+  asserts the relation in every cycle of every run: a quarter period after each
+  core_clk edge, every lane clock must be low while core_clk is high and high
+  while it is low. The DAC words come straight from the lane registers.
 - The crossings from fb_clk to core_clk are bounded by a maximum delay with the
   clock latencies ignored, and their hold checks are false paths. No crossing
   is cut with a clock group.
