@@ -17,10 +17,16 @@ reset-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow run side by side; the placed database is then
-# held to the floorplan and scan targets and to the specification's constraints.
+# The function checks run in the background beside the flow, which must not inherit
+# a job server: ORFS would then run its placement steps out of order. The placed
+# database is then held to the floorplan and scan targets and to the constraints.
 ci:
-	$(MAKE) --no-print-directory -j2 function place
+	mkdir -p build
+	$(MAKE) --no-print-directory function > build/ci-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory place; place_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	cat build/ci-function.log; \
+	test $$place_status -eq 0 && test $$function_status -eq 0
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-placed
 

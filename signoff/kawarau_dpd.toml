@@ -2,9 +2,12 @@ include = "signoff/kawarau_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/kawarau_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kawarau_dpd/base/6_final.odb"
+odb = "build/flow/results/asap7/kawarau_dpd/base/$stage.odb"
 gds = "build/flow/results/asap7/kawarau_dpd/base/6_final.gds"
 
 # MODES
@@ -32,6 +35,27 @@ name = ["core_clk", "fb_clk", "cmb_in_*", "cmb_st_*", "fb_data*", "fb_valid", "d
 modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fb_rx.request"]
+reason = "level reset request from the core, held until the feedback domain acknowledges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fb_rx.u_request_sync.q"]
+reason = "acknowledge of the feedback reset, held as long as the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fb_rx.write_gray", "u_fb_rx.write_binary[3]"]
+reason = "Gray-coded FIFO write pointer; synthesis merges its top bit with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fb_rx.storage"]
+reason = "FIFO words, read only under the synchronized write pointer"
 
 # SCAN
 [[inserted]]
