@@ -57,6 +57,13 @@ scheme = "qualified"
 from = ["u_fb_rx.storage"]
 reason = "FIFO words, read only under the synchronized write pointer"
 
+# POWER
+# The sustained workload at two samples per cycle, from its first sample to its last
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
