@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/kawarau_dpd.toml
 SIGNOFF_JOBS ?= 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci function early-placed reset-xcheck picture
+.PHONY: ci function early-placed reset-xcheck picture mutant-proofs
 
 # FUNCTION
 function:
@@ -11,6 +11,12 @@ function:
 # EARLY SIGN-OFF OF THE PLACED DATABASE
 early-placed: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# EQUIVALENT MUTANTS
+# The three mutants that survive the bench change no output; these proofs show it.
+mutant-proofs:
+	mkdir -p build/mutant-proofs
+	cd tests/mutants && for survivor in 9 91 94; do sby -f -d ../../build/mutant-proofs/survivor$$survivor survivor$$survivor.sby || exit 1; done
 
 # FOUR-STATE RESET SIMULATION
 reset-xcheck:
