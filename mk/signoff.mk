@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/kawarau_dpd.toml
 SIGNOFF_JOBS ?= 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci function early-placed reset-xcheck picture mutant-proofs
+.PHONY: ci function early-placed reset-xcheck picture mutant-proofs power-sources signoff own-checks
 
 # FUNCTION
 function:
@@ -42,3 +42,42 @@ PICTURE_STAGE ?= 3_place
 picture: $(RESULTS)/$(PICTURE_STAGE).odb
 	PICTURE_DATABASE=$< PICTURE_BOXES=$(WORK)/$(PICTURE_STAGE).boxes openroad -exit -no_splash scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK)/$(PICTURE_STAGE).boxes runs/$(PICTURE_STAGE).png 400
+
+# POWER SOURCES
+# The top's M8 pitch is assumed until the chip grid is known.
+TOP_M8_PITCH_UM := 21.6
+power-sources: $(RESULTS)/6_final.gds
+	SOURCES_DATABASE=$(RESULTS)/6_final.odb SOURCES_M8_PITCH_UM=$(TOP_M8_PITCH_UM) \
+		SOURCES_TOML=signoff/power_sources.toml openroad -exit -no_splash scripts/power_sources.tcl
+
+# WHOLE SIGN-OFF
+# Everything is rebuilt from the committed files up to the GDS, then the sign-off
+# command and the project's own checks run on the same routed database. Each
+# check runs even when an earlier one fails, and the target fails if any did.
+FINAL_DATABASE := $(RESULTS)/6_final.odb
+SIGNOFF_OUT := build/signoff/kawarau_dpd
+OWN_CHECK_LOGS := build/signoff/own
+OPENROAD_OWN := FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2
+
+signoff: $(RESULTS)/6_final.gds power-sources
+	mkdir -p $(OWN_CHECK_LOGS)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(RESULTS)/6_final.gds
+	mkdir -p $(OWN_CHECK_LOGS)
+	@status=0; \
+	run() { name=$$1; shift; echo "== $$name"; if "$$@" > $(OWN_CHECK_LOGS)/$$name.log 2>&1; then tail -n 1 $(OWN_CHECK_LOGS)/$$name.log; else status=1; grep -E 'FIGURE|FAIL' $(OWN_CHECK_LOGS)/$$name.log | tail -n 5; fi; }; \
+	run reset_xcheck env FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh; \
+	run scan_shift env FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(FINAL_DATABASE); \
+	run slvt_share env SLVT_INPUT=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/slvt_share.tcl; \
+	run utilization env UTILIZATION_DATABASE=$(FINAL_DATABASE) UTILIZATION_LIMIT_PCT=53 $(OPENROAD_OWN) scripts/utilization.tcl; \
+	run latency env LATENCY_DATABASE=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/latency_check.tcl; \
+	for corner in SS FF; do \
+		spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$(echo $$corner | tr A-Z a-z)*.spef $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
+		run clock_skew_$$corner env SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner $${spef:+SKEW_SPEF=$$spef} $(OPENROAD_OWN) scripts/clock_skew.tcl; \
+		run lane_skew_$$corner env LANE_DATABASE=$(FINAL_DATABASE) LANE_CORNER=$$corner LANE_TABLE=$(OWN_CHECK_LOGS)/lane_skew_$$corner.csv $${spef:+LANE_SPEF=$$spef} $(OPENROAD_OWN) scripts/lane_skew.tcl; \
+	done; \
+	exit $$status

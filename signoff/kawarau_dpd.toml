@@ -1,4 +1,4 @@
-include = "signoff/kawarau_dpd.limits.toml"
+include = ["signoff/kawarau_dpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
