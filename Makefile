@@ -14,17 +14,31 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# From the clock tree on, the flow reads flow/backend.mk, which adds its settings to
+# flow/config.mk, so that they rerun only the stages that they change.
+BACKEND := $(subst DESIGN_CONFIG=flow/config.mk,DESIGN_CONFIG=flow/backend.mk,$(ORFS))
+
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS := flow/config.mk flow/pre_floorplan.tcl flow/scan_replace.tcl \
 	flow/pins.tcl flow/macros.tcl flow/power_grid.tcl
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/lane_ports.tcl \
 	flow/check_placement.tcl constraints/func.sdc constraints/shift.sdc
+CTS_INPUTS := flow/backend.mk flow/clock_tree.tcl flow/lane_cells.tcl flow/post_clock_tree.tcl flow/stage_report.tcl \
+	constraints/func.sdc
+GRT_INPUTS := flow/backend.mk flow/stage_report.tcl
+ROUTE_INPUTS := flow/backend.mk
+FINAL_INPUTS := flow/backend.mk flow/final_timing.tcl flow/stage_report.tcl
 
-.PHONY: synth floorplan place cells early check-floorplan timing clean-flow FORCE
+.PHONY: synth floorplan place cts grt route final cells early check-floorplan timing \
+	clock-checks clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # CONTENT HASHES
 # A stage's hash file is rewritten only when the content of its inputs, the flow
@@ -44,6 +58,18 @@ $(HASHES)/floorplan: $(HASHES)/synth FORCE
 $(HASHES)/place: $(HASHES)/floorplan FORCE
 	$(call content_hash,$@,$(PLACE_INPUTS),$(HASHES)/floorplan)
 
+$(HASHES)/cts: $(HASHES)/place FORCE
+	$(call content_hash,$@,$(CTS_INPUTS),$(HASHES)/place)
+
+$(HASHES)/grt: $(HASHES)/cts FORCE
+	$(call content_hash,$@,$(GRT_INPUTS),$(HASHES)/cts)
+
+$(HASHES)/route: $(HASHES)/grt FORCE
+	$(call content_hash,$@,$(ROUTE_INPUTS),$(HASHES)/grt)
+
+$(HASHES)/final: $(HASHES)/route FORCE
+	$(call content_hash,$@,$(FINAL_INPUTS),$(HASHES)/route)
+
 # STAGES
 $(RESULTS)/1_synth.odb: $(HASHES)/synth
 	rm -f $@
@@ -61,6 +87,23 @@ $(RESULTS)/3_place.odb: $(HASHES)/place $(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_shift CHECK_SDC=constraints/shift.sdc CHECK_ENDPOINTS=0
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(RESULTS)/4_cts.odb: $(HASHES)/cts $(RESULTS)/3_place.odb
+	rm -f $@
+	$(BACKEND) do-4_1_cts do-4_cts
+
+# Global routing stops here, so that congestion and timing are read before detailed routing.
+$(RESULTS)/5_1_grt.odb: $(HASHES)/grt $(RESULTS)/4_cts.odb
+	rm -f $@
+	$(BACKEND) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(HASHES)/route $(RESULTS)/5_1_grt.odb
+	rm -f $@
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(HASHES)/final $(RESULTS)/5_route.odb
+	rm -f $@
+	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # REPORTS AND CHECKS
 cells: $(RESULTS)/1_synth.odb
 	$(ORFS) run RUN_SCRIPT=scripts/cell_count.tcl RUN_LOG_NAME_STEM=cells COUNT_DATABASE=$(RESULTS)/1_synth.odb
@@ -70,6 +113,24 @@ timing: $(RESULTS)/3_place.odb
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(RESULTS)/3_place.odb
+
+# Insertion delay and skew of both trees, and the lane table, at SS and FF on the tree's database.
+# Every check runs and keeps its log, and the target fails if any of them failed.
+CHECK_DATABASE ?= $(RESULTS)/4_cts.odb
+CHECK_LOGS := $(WORK)/logs/asap7/kawarau_dpd/base
+OPENROAD_CHECK := FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2
+clock-checks: $(CHECK_DATABASE)
+	@status=0; \
+	stage=$(basename $(notdir $(CHECK_DATABASE))); \
+	for corner in SS FF; do \
+		log=$(CHECK_LOGS)/$${stage}_clock_skew_$$corner.log; \
+		SKEW_DATABASE=$(CHECK_DATABASE) SKEW_CORNER=$$corner $(OPENROAD_CHECK) scripts/clock_skew.tcl > $$log 2>&1 || status=1; \
+		grep -E 'sinks|FIGURE|PASS|FAIL' $$log; \
+		log=$(CHECK_LOGS)/$${stage}_lane_skew_$$corner.log; \
+		LANE_DATABASE=$(CHECK_DATABASE) LANE_CORNER=$$corner $(OPENROAD_CHECK) scripts/lane_skew.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(corner|SS|FF) |FIGURE|PASS|FAIL' $$log; \
+	done; \
+	exit $$status
 
 early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/kawarau_dpd.toml --early $(RESULTS)/3_place.odb

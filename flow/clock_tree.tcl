@@ -1,0 +1,111 @@
+# CLOCK WIRES
+# The tree is routed on M5 and above, so its wires are estimated as M5 and not at
+# the platform's mean of 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+source flow/lane_cells.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# CLOCK MULTIPLEXERS
+# The placer pulls both clock muxes toward the scan_clk buffer that they share, and
+# the tree builder moves them to the middle of their sinks, which leaves a long
+# unbuffered wire on the port and on the weak mux output. Each mux is placed beside
+# its own functional clock pin and locked while the tree is built, so that the 1 GHz
+# clock leaves the pin through the tree's buffers, and the 100 MHz scan clock takes the
+# long wire instead. This took 34 ps off core_clk's insertion delay.
+proc place_beside_port {mux_name port_name} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+    foreach inst [$block getInsts] {
+        if {[string match $mux_name/* [$inst getName]]} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+place_beside_port u_core_clock_mux core_clk
+place_beside_port u_fb_clock_mux fb_clk
+detailed_placement
+set ::clock_muxes {}
+foreach inst [$block getInsts] {
+    if {[string match u_*_clock_mux/u_cell [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend ::clock_muxes $inst
+    }
+}
+
+# LANE CELLS
+# The lane registers, their inverters and port buffers are set to SLVT, which the plan
+# allows for these cells. The inverters and port buffers are held. The registers stay
+# free, since hold repair must reach their SI pins, which the scan chains thread
+# through, and a held register stops it (RSZ-3009).
+set lanes [lane_cells]
+set slvt_cells 0
+set ::lane_register_masters [dict create]
+dict for {lane cells} $lanes {
+    foreach inst [concat [dict get $cells registers] [dict get $cells inverters] [dict get $cells buffers]] {
+        set master_name [[$inst getMaster] getName]
+        set slvt_name [regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_SL]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $slvt_name]
+        incr slvt_cells
+    }
+    foreach inst [concat [dict get $cells inverters] [dict get $cells buffers]] {
+        $inst setDoNotTouch 1
+    }
+    foreach inst [dict get $cells registers] {
+        dict set ::lane_register_masters $inst [$inst getMaster]
+    }
+}
+utl::info FLW 970 "$slvt_cells lane cells set to SLVT"
+
+# LANE CLOCK PORT BUFFERS
+foreach lane {0 1 2 3} {
+    set buffer [$block findInst lane_clock_buffer$lane]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $::env(LANE_CLOCK_PORT_BUFFER)]
+    $buffer setDoNotTouch 1
+}
+
+# SINKS HUNG ON LATER
+# The SRAM clock pins and each lane's registers and delay cell leave the clock net
+# during tree synthesis. The tree builder would put the SRAMs on a tree of their own,
+# and the lane cells get a leaf net of their own per lane after the tree is built.
+set clock_net [$block findNet clk]
+set ::sram_clock_pins {}
+set ::lane_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend ::sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+dict for {lane cells} $lanes {
+    set pins {}
+    foreach inst [concat [dict get $cells registers] [dict get $cells delay]] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $clock_net} {
+                lappend pins $iterm
+            }
+        }
+    }
+    if {[llength $pins] != 17} {
+        utl::error FLW 971 "lane $lane has [llength $pins] clock pins on clk instead of 17"
+    }
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch $held
+    }
+    lappend ::lane_clock_pins $lane $pins
+}
+if {[llength $::sram_clock_pins] != 7} {
+    utl::error FLW 972 "[llength $::sram_clock_pins] SRAM clock pins on clk instead of seven"
+}

@@ -1,0 +1,164 @@
+source flow/lane_cells.tcl
+set block [ord::get_db_block]
+
+# REGISTER TREE
+# The nets of the ungated core_clk tree, from the clock mux down through its buffers.
+# A leaf net drives register clock pins, and each net's parent is the net in front of
+# its driver. The tree builder's dummy loads are buffers with an open output.
+proc register_tree {} {
+    set block [ord::get_db_block]
+    set parent [dict create]
+    set leaves {}
+    set pending [list [[[$block findInst u_core_clock_mux/u_cell] findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match BUF* $master_name]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL"} continue
+                dict set parent $output $net
+                lappend pending $output
+            } elseif {[string match SDF* $master_name]} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return [list $parent $leaves]
+}
+
+proc center_of {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+# Gives the pins a leaf buffer of their own, beside the leaf buffer nearest to them
+# and driven from the same parent net, so that they sit at the depth of every other
+# register of the tree.
+proc hang_on_new_leaf {pins name tree} {
+    lassign $tree parent leaves
+    set block [ord::get_db_block]
+    lassign [center_of $pins] x y
+    set nearest ""
+    set nearest_distance 0
+    foreach net $leaves {
+        set driver [driver_instance $net]
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $driver
+            set nearest_distance $distance
+        }
+    }
+    set leaf_net [[$nearest findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [dict get $parent $leaf_net]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch $held
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 980 "[llength $pins] clock pins on ${name}_buffer beside [$nearest getName]"
+}
+
+foreach inst $::clock_muxes {
+    $inst setPlacementStatus PLACED
+}
+
+# SINKS HUNG ON THE TREE
+set tree [register_tree]
+foreach {lane pins} $::lane_clock_pins {
+    hang_on_new_leaf $pins lane_clock_leaf$lane $tree
+}
+foreach iterm $::sram_clock_pins {
+    hang_on_new_leaf [list $iterm] [lindex [split [[$iterm getInst] getName] /] 0]_clock_leaf $tree
+}
+
+# LANE NETS
+# Each lane register's QN also feeds the next SI of its scan chain. That branch gets a
+# buffer of its own, which leaves the QN net to the data path alone, and hold repair of
+# the chain works behind the buffer: on the shared net it stopped with RSZ-3009. The
+# nets of the lane data path are then held, so that repair leaves the window as matched.
+set lanes [lane_cells]
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+dict for {lane cells} $lanes {
+    set bit 0
+    foreach register [dict get $cells registers] inverter [dict get $cells inverters] {
+        set data_net [[$register findITerm QN] getNet]
+        set chain_pins {}
+        foreach iterm [$data_net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+                lappend chain_pins $iterm
+            }
+        }
+        if {[llength $chain_pins]} {
+            set buffer [odb::dbInst_create $block $scan_buffer lane_scan_buffer${lane}_$bit]
+            set chain_net [odb::dbNet_create $block lane_scan${lane}_$bit]
+            foreach iterm $chain_pins {
+                $iterm disconnect
+                $iterm connect $chain_net
+            }
+            [$buffer findITerm A] connect $data_net
+            [$buffer findITerm Y] connect $chain_net
+            lassign [$register getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        $data_net setDoNotTouch 1
+        incr bit
+    }
+    foreach inst [concat [dict get $cells inverters] [dict get $cells buffers]] {
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+}
+global_connect
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+# The flow keeps scan_en free, as from the floorplan on, so that its net stays
+# buffered and the chains' SI paths get hold repair. Sign-off holds it at 0.
+unset_case_analysis [get_ports scan_en]
+# scan_en changes only between the modes, in which sign-off holds it constant, so the
+# flow gives its 8,000-load net no setup check at 1 GHz and repairs it for hold only.
+set_false_path -setup -from [get_ports scan_en]
+# The lane window is a same-edge check against a generated clock, whose latency mixes
+# the corners when both are loaded, which made repair chase 170 ps at the lane pins
+# that one corner at a time does not show. The flow leaves the lane pins out of repair,
+# the fixed lane cells hold the window, and it is checked one corner at a time.
+set_false_path -to [get_ports {dac0_data[*] dac1_data[*] dac2_data[*] dac3_data[*]}]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Repair must have left the lane registers as they were set before the tree.
+dict for {inst master} $::lane_register_masters {
+    if {[$inst getMaster] ne $master} {
+        utl::error FLW 981 "repair changed [$inst getName] to [[$inst getMaster] getName]"
+    }
+}
+estimate_parasitics -placement
+source flow/stage_report.tcl
