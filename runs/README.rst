@@ -43,3 +43,12 @@ noted; a dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`04-clock-tree`
+     - 4304d26
+     - clock trees, global routing
+     - +2.7 (all endpoints)
+     - 0
+     - +7.3 at FF
+     - 0
+     - -
+     - 34,517 core, 50.3% used

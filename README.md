@@ -8,7 +8,7 @@ The placed layout at MEM_DEPTH 1 (run 02-placement): the SRAM band on the north 
 
 ## Status
 
-The RTL, the model, the testbench, the constraints and the flow through placement are in place. The clock trees, routing, GDS and the whole sign-off run are open, so **the design is not signed off**.
+The RTL, the model, the testbench, the constraints and the flow through the clock trees and global routing are in place. Detailed routing, the GDS and the whole sign-off run are open, so **the design is not signed off**.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -16,19 +16,21 @@ The RTL, the model, the testbench, the constraints and the flow through placemen
 | Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins) | 03-function, d2193d8 |
 | Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101; 8,225 at loop delay 511 (derived from the same schedule) | 03-function, d2193d8 |
 | Setup at SS after placement, internal | WNS at least -50 ps | +31.7 ps | 02-placement, 98a62f0 |
-| DAC lane window at the pins | +-30 ps, SS and FF | open: needs the lane clock tree (ideal clocks give -108.7 ps) | 02-placement, 98a62f0 |
-| core_clk and fb_clk skew, insertion | 80 ps, 350 ps | open: no clock tree yet | |
-| Lane to lane | 80 ps | open | |
-| SLVT share | at most 32% of cells | 25.7% (placed) | 02-placement, 98a62f0 |
-| Utilization | 53% | 48.0% placed, before the tree and repair | 02-placement, 98a62f0 |
+| Setup at SS after global routing, all endpoints | met | +2.7 ps; hold +26.0 ps at SS, +7.3 ps at FF | 04-clock-tree, 4304d26 |
+| DAC lane window at the pins | +-30 ps, SS and FF | -11.0 ps at SS, -4.9 ps at FF (after the tree, estimated parasitics) | 04-clock-tree, 4304d26 |
+| core_clk insertion, skew | 350 ps, 80 ps | 341.9 ps, **104.6 ps** at SS (miss: the SRAM clock pins arrive last) | 04-clock-tree, 4304d26 |
+| fb_clk insertion, skew | 350 ps, 80 ps | 140.5 ps, 9.6 ps at SS | 04-clock-tree, 4304d26 |
+| Lane to lane | 80 ps | 10.2 ps at SS | 04-clock-tree, 4304d26 |
+| SLVT share | at most 32% of cells | 23.7% after the tree | 04-clock-tree, 4304d26 |
+| Utilization | 53% | 50.3% after the tree and hold repair | 04-clock-tree, 4304d26 |
 | Cells | about 50,000 placed | 65,377 at MEM_DEPTH 1 (84,262 synthesized at 2) | 01-first-synthesis, 02-placement |
 | Static IR drop | 3% per rail | open | |
 | Coverage | 90% lines and branches | 99.45% lines, 97.2% branches | 03-function, d2193d8 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (three survivors to answer) | 03-function, d2193d8 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are proved equivalent (tests/mutants) | 03-function, 004f3e7 |
 
 Closed: the specification and interface documents, the bit-exact model, the RTL at full size, the testbench with every run passing, coverage and mutants, the constraints of both modes passing `signoff run --early` on the placed database, the floorplan, grid, scan swap and chains, and placed timing of every register-to-register path.
 
-Open: the clock trees and the lane window, routing, GDS, the whole sign-off run, IR drop, the RTL freeze and the frozen outline, and the hand-off views. The figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Open: the core_clk skew, detailed routing, GDS, the whole sign-off run, IR drop, the RTL freeze and the frozen outline, and the hand-off views. The figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 ## Tools
 
