@@ -52,3 +52,12 @@ noted; a dash means the stage did not produce the figure.
      - 0
      - -
      - 34,517 core, 50.3% used
+   * - :doc:`05-logic-checks`
+     - c9f927b
+     - size, structure, equiv, rtl, crossings, gatesim on the routed-globally database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rtl fails on 80 ring registers
