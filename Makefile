@@ -115,8 +115,11 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(RESULTS)/3_place.odb
 
 # Insertion delay and skew of both trees, and the lane table, at SS and FF on the tree's database.
-# Every check runs and keeps its log, and the target fails if any of them failed.
+# Every check runs and keeps its log, and the target fails if any of them failed. On a
+# routed database, CHECK_SPEF gives the extracted parasitics, for example
+# make clock-checks CHECK_DATABASE=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef
 CHECK_DATABASE ?= $(RESULTS)/4_cts.odb
+CHECK_SPEF ?=
 CHECK_LOGS := $(WORK)/logs/asap7/kawarau_dpd/base
 OPENROAD_CHECK := FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2
 clock-checks: $(CHECK_DATABASE)
@@ -124,10 +127,13 @@ clock-checks: $(CHECK_DATABASE)
 	stage=$(basename $(notdir $(CHECK_DATABASE))); \
 	for corner in SS FF; do \
 		log=$(CHECK_LOGS)/$${stage}_clock_skew_$$corner.log; \
-		SKEW_DATABASE=$(CHECK_DATABASE) SKEW_CORNER=$$corner $(OPENROAD_CHECK) scripts/clock_skew.tcl > $$log 2>&1 || status=1; \
+		SKEW_DATABASE=$(CHECK_DATABASE) SKEW_CORNER=$$corner $(if $(CHECK_SPEF),SKEW_SPEF=$(CHECK_SPEF)) \
+			$(OPENROAD_CHECK) scripts/clock_skew.tcl > $$log 2>&1 || status=1; \
 		grep -E 'sinks|FIGURE|PASS|FAIL' $$log; \
 		log=$(CHECK_LOGS)/$${stage}_lane_skew_$$corner.log; \
-		LANE_DATABASE=$(CHECK_DATABASE) LANE_CORNER=$$corner $(OPENROAD_CHECK) scripts/lane_skew.tcl > $$log 2>&1 || status=1; \
+		LANE_DATABASE=$(CHECK_DATABASE) LANE_CORNER=$$corner $(if $(CHECK_SPEF),LANE_SPEF=$(CHECK_SPEF)) \
+			LANE_TABLE=$(WORK)/reports/lane_skew_$${stage}_$$corner.csv \
+			$(OPENROAD_CHECK) scripts/lane_skew.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(corner|SS|FF) |FIGURE|PASS|FAIL' $$log; \
 	done; \
 	exit $$status

@@ -61,3 +61,12 @@ noted; a dash means the stage did not produce the figure.
      - -
      - -
      - rtl fails on 80 ring registers
+   * - :doc:`06-route`
+     - this record's commit
+     - detailed routing, GDS
+     - +18.5 (flow's extraction)
+     - 0
+     - -2.0 at FF
+     - -
+     - 2
+     - 34,517 core, 50.4% used

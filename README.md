@@ -2,13 +2,13 @@
 
 Kawarau-DPD is the transmit digital predistorter of one channel of a 4T4R RF-sampling transceiver. It takes two complex 16-bit samples per 1.0 GHz core_clk cycle (2 GS/s) from the band combiner on the west edge, adds third- and fifth-order memory-polynomial distortion terms to the delayed linear path, and drives four 16-bit DAC lanes with forwarded lane clocks on the east edge. On command it captures a 512-cycle segment of input, feedback and basis samples into seven SRAMs, runs one damped Gauss-Newton iteration on them, and leaves the new coefficients in a shadow bank. It is implemented flat in ASAP7 with OpenROAD-flow-scripts.
 
-![Placed layout](runs/3_place.png)
+![Routed layout](runs/5_route.png)
 
-The placed layout at MEM_DEPTH 1 (run 02-placement): the SRAM band on the north edge, the fabric in green, the basis generators in yellow, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins.
+The cells of the first routed database (run 06-route): the SRAM band on the north edge, the fabric in green, the basis generators in yellow and light green, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins, hold and repair buffers in white.
 
 ## Status
 
-The RTL, the model, the testbench, the constraints and the flow through the clock trees and global routing are in place. Detailed routing, the GDS and the whole sign-off run are open, so **the design is not signed off**.
+The RTL, the model, the testbench, the constraints and the flow to a routed GDS are in place. The first routed database has two M4 spacing violations at SRAM pins and a 2 ps hold miss at FF, and the whole sign-off run has not been made on it, so **the design is not signed off**.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -17,20 +17,23 @@ The RTL, the model, the testbench, the constraints and the flow through the cloc
 | Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101; 8,225 at loop delay 511 (derived from the same schedule) | 03-function, d2193d8 |
 | Setup at SS after placement, internal | WNS at least -50 ps | +31.7 ps | 02-placement, 98a62f0 |
 | Setup at SS after global routing, all endpoints | met | +2.7 ps; hold +26.0 ps at SS, +7.3 ps at FF | 04-clock-tree, 4304d26 |
-| DAC lane window at the pins | +-30 ps, SS and FF | -11.0 ps at SS, -4.9 ps at FF (after the tree, estimated parasitics) | 04-clock-tree, 4304d26 |
-| core_clk insertion, skew | 350 ps, 80 ps | 341.9 ps, **104.6 ps** at SS (miss: the SRAM clock pins arrive last) | 04-clock-tree, 4304d26 |
-| fb_clk insertion, skew | 350 ps, 80 ps | 140.5 ps, 9.6 ps at SS | 04-clock-tree, 4304d26 |
-| Lane to lane | 80 ps | 10.2 ps at SS | 04-clock-tree, 4304d26 |
-| SLVT share | at most 32% of cells | 23.7% after the tree | 04-clock-tree, 4304d26 |
-| Utilization | 53% | 50.3% after the tree and hold repair | 04-clock-tree, 4304d26 |
-| Cells | about 50,000 placed | 65,377 at MEM_DEPTH 1 (84,262 synthesized at 2) | 01-first-synthesis, 02-placement |
+| Setup and hold after detailed routing (flow's extraction) | met | setup +18.5 ps at SS; hold +12.1 ps at SS, **-2.0 ps** at FF | 06-route |
+| Router DRC | none | **2** M4 spacing markers at SRAM pins | 06-route |
+| DAC lane window at the pins | +-30 ps, SS and FF | -5.6 ps at SS routed (extracted); -4.9 ps at FF after the tree | 06-route; 04-clock-tree |
+| core_clk insertion, skew | 350 ps, 80 ps | 274.6 ps, 60.4 ps at SS routed (extracted); 104.6 ps skew after the tree with estimated wires | 06-route; 04-clock-tree |
+| fb_clk insertion, skew | 350 ps, 80 ps | 126.1 ps, 7.6 ps at SS routed | 06-route |
+| Lane to lane | 80 ps | 5.3 ps at SS routed | 06-route |
+| SLVT share | at most 32% of cells | 23.6% routed | 06-route |
+| Utilization | 53% | 50.4% routed | 06-route |
+| Latency on the routed netlist | at most 15 registers | 13 on every combiner-to-DAC path (own script) | 06-route |
+| Cells | about 50,000 placed | 65,377 placed, 74,954 routed at MEM_DEPTH 1 (84,262 synthesized at 2) | 01-first-synthesis, 02-placement, 06-route |
 | Static IR drop | 3% per rail | open | |
 | Coverage | 90% lines and branches | 99.45% lines, 97.2% branches | 03-function, d2193d8 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are proved equivalent (tests/mutants) | 03-function, 004f3e7 |
 
 Closed: the specification and interface documents, the bit-exact model, the RTL at full size, the testbench with every run passing, coverage and mutants, the constraints of both modes passing `signoff run --early` on the placed database, the floorplan, grid, scan swap and chains, and placed timing of every register-to-register path.
 
-Open: the core_clk skew, detailed routing, GDS, the whole sign-off run, IR drop, the RTL freeze and the frozen outline, and the hand-off views. The figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Open: the two router markers and the FF hold miss (by ECO), the whole sign-off run and its pending list, IR drop, the rtl check on 80 accumulator-ring registers, the RTL freeze and the frozen outline, and the hand-off views. The figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 ## Tools
 
