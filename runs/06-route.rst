@@ -74,5 +74,20 @@ lane's data edges within -5.6 to +0.9 ps of its lane clock, lane to lane
 from wire estimates and is gone once the wires are extracted. SLVT share
 23.6%, utilization 50.4% (10,225 um2 of cells, 151 um2 of taps, 7,022 um2 of
 macros in 34,517 um2), latency 13 registers on every combiner-to-DAC path
-(longest 14, through the memory tap), all PASS. The FF corner of the clock
-checks was still running when this record was written.
+(longest 14, through the memory tap), all PASS. At FF: core_clk 188.1 ps and 53.0 ps, fb_clk
+79.7 ps and 7.6 ps, lanes within -1.7 to +2.5 ps, lane to lane 3.6 ps, all
+PASS.
+
+Further misses seen on this database
+------------------------------------
+
+- The scan_mode net has a slew of 618 ps against the 320 ps limit at the
+  clock-mux and lane forwarding-cell pins. The clock muxes were moved beside
+  their clock pins, which stretched that net across all four edges; it needs a
+  buffer on each branch.
+- The flow's own IR analysis, with its default sources and not the sign-off
+  sources at the assumed top grid, reads 9.4% on VDD and 9.2% on VSS against
+  the 3% limit. The grid is not judged until the sign-off run.
+- The FF hold miss is at u_jac2/u_ram/wd_in[111].
+- The two flow-only exceptions (no setup check from scan_en, the lane data pins
+  held out of repair) reach 6_final.sdc but not the SDC that sign-off reads.

@@ -19,7 +19,7 @@ The RTL, the model, the testbench, the constraints and the flow to a routed GDS 
 | Setup at SS after global routing, all endpoints | met | +2.7 ps; hold +26.0 ps at SS, +7.3 ps at FF | 04-clock-tree, 4304d26 |
 | Setup and hold after detailed routing (flow's extraction) | met | setup +18.5 ps at SS; hold +12.1 ps at SS, **-2.0 ps** at FF | 06-route |
 | Router DRC | none | **2** M4 spacing markers at SRAM pins | 06-route |
-| DAC lane window at the pins | +-30 ps, SS and FF | -5.6 ps at SS routed (extracted); -4.9 ps at FF after the tree | 06-route; 04-clock-tree |
+| DAC lane window at the pins | +-30 ps, SS and FF | -5.6 ps at SS, +2.5 ps at FF, routed (extracted) | 06-route |
 | core_clk insertion, skew | 350 ps, 80 ps | 274.6 ps, 60.4 ps at SS routed (extracted); 104.6 ps skew after the tree with estimated wires | 06-route; 04-clock-tree |
 | fb_clk insertion, skew | 350 ps, 80 ps | 126.1 ps, 7.6 ps at SS routed | 06-route |
 | Lane to lane | 80 ps | 5.3 ps at SS routed | 06-route |
@@ -27,13 +27,13 @@ The RTL, the model, the testbench, the constraints and the flow to a routed GDS 
 | Utilization | 53% | 50.4% routed | 06-route |
 | Latency on the routed netlist | at most 15 registers | 13 on every combiner-to-DAC path (own script) | 06-route |
 | Cells | about 50,000 placed | 65,377 placed, 74,954 routed at MEM_DEPTH 1 (84,262 synthesized at 2) | 01-first-synthesis, 02-placement, 06-route |
-| Static IR drop | 3% per rail | open | |
+| Static IR drop | 3% per rail | open; the flow's own analysis with default sources reads **9.4%** | 06-route |
 | Coverage | 90% lines and branches | 99.45% lines, 97.2% branches | 03-function, d2193d8 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are proved equivalent (tests/mutants) | 03-function, 004f3e7 |
 
 Closed: the specification and interface documents, the bit-exact model, the RTL at full size, the testbench with every run passing, coverage and mutants, the constraints of both modes passing `signoff run --early` on the placed database, the floorplan, grid, scan swap and chains, and placed timing of every register-to-register path.
 
-Open: the two router markers and the FF hold miss (by ECO), the whole sign-off run and its pending list, IR drop, the rtl check on 80 accumulator-ring registers, the RTL freeze and the frozen outline, and the hand-off views. The figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Open: the two router markers and the FF hold miss (by ECO), the scan_mode slew (618 ps against 320 ps), the IR drop, the whole sign-off run and its pending list, IR drop, the rtl check on 80 accumulator-ring registers, the RTL freeze and the frozen outline, and the hand-off views. The figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 ## Tools
 
