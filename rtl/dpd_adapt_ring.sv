@@ -10,8 +10,11 @@ module dpd_adapt_ring #(
     output logic signed [39:0] tail_imaginary
 );
 
-  logic signed [39:0] entry_real      [SLOTS];
-  logic signed [39:0] entry_imaginary [SLOTS];
+  // Packed, so that synthesis keeps one register vector for each half and its bits keep
+  // the names that the RTL gives them; as unpacked arrays, synthesis split them into
+  // chunks whose names no longer matched the RTL's entries.
+  logic [SLOTS-1:0][39:0] entry_real;
+  logic [SLOTS-1:0][39:0] entry_imaginary;
 
   function automatic logic signed [39:0] saturating_add(input logic signed [39:0] head,
                                                         input logic signed [39:0] addend);
