@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BACKEND := $(subst DESIGN_CONFIG=flow/config.mk,DESIGN_CONFIG=flow/backend.mk,$(ORFS))
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
-FLOORPLAN_INPUTS := flow/config.mk flow/pre_floorplan.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/pre_floorplan.tcl flow/scan_replace.tcl \
 	flow/pins.tcl flow/macros.tcl flow/power_grid.tcl
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/lane_ports.tcl \
 	flow/check_placement.tcl constraints/func.sdc constraints/shift.sdc
@@ -28,8 +28,9 @@ CTS_INPUTS := flow/backend.mk flow/clock_tree.tcl flow/lane_cells.tcl flow/post_
 GRT_INPUTS := flow/backend.mk flow/stage_report.tcl
 ROUTE_INPUTS := flow/backend.mk
 FINAL_INPUTS := flow/backend.mk flow/final_timing.tcl flow/stage_report.tcl
+ECO_INPUTS := flow/backend.mk flow/eco.tcl flow/final_timing.tcl flow/stage_report.tcl
 
-.PHONY: synth floorplan place cts grt route final cells early check-floorplan timing \
+.PHONY: synth floorplan place cts grt route final eco cells early check-floorplan timing \
 	clock-checks clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
@@ -70,6 +71,9 @@ $(HASHES)/route: $(HASHES)/grt FORCE
 $(HASHES)/final: $(HASHES)/route FORCE
 	$(call content_hash,$@,$(FINAL_INPUTS),$(HASHES)/route)
 
+$(HASHES)/eco: $(HASHES)/final FORCE
+	$(call content_hash,$@,$(ECO_INPUTS),$(HASHES)/final)
+
 # STAGES
 $(RESULTS)/1_synth.odb: $(HASHES)/synth
 	rm -f $@
@@ -103,6 +107,30 @@ $(RESULTS)/5_route.odb: $(HASHES)/route $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.gds: $(HASHES)/final $(RESULTS)/5_route.odb
 	rm -f $@
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ECO
+# The last timing misses of the routed database are repaired in a work folder of its
+# own, from the routed database and its extraction, and the flow then writes the final
+# database, netlist, parasitics and GDS there again.
+ECO_WORK := $(WORK)-eco
+ECO_RESULTS := $(ECO_WORK)/results/asap7/kawarau_dpd/base
+ECO_HOLD_MARGIN := 8
+ECO_SETUP_MARGIN := 5
+ECO_FLOW := $(subst WORK_HOME=$(WORK) ,WORK_HOME=$(ECO_WORK) ,$(BACKEND)) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(HASHES)/eco $(RESULTS)/6_final.gds
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/kawarau_dpd/base $(ECO_WORK)/reports/asap7/kawarau_dpd/base
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	$(ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds
 
 # REPORTS AND CHECKS
 cells: $(RESULTS)/1_synth.odb

@@ -2,7 +2,10 @@
 # The seven SRAMs stand in a row along the north edge, flush with it. Their pins are
 # all on one M4 edge: cap_in faces jac0 across the first channel, jac1 faces jac2
 # across the second, and cap_fb faces jac2's back across the third. The 256x64 pairs
-# are stacked to the height of a 256x128.
+# are stacked to the height of a 256x128, with STACK_GAP_UM between them: abutted, the
+# upper SRAM's lowest read-data pin (48 nm above its edge) broke M4 spacing against the
+# lower SRAM's obstruction in the first routed database. The macros' row halo keeps the
+# gap free of rows.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -10,6 +13,7 @@ set core_left [expr {double([$core xMin]) / $micron}]
 set core_top [expr {double([$core yMax]) / $micron}]
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $micron}]
 set channel $::env(CHANNEL_UM)
+set stack_gap $::env(STACK_GAP_UM)
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -33,6 +37,9 @@ foreach column $columns {
     set y $core_top
     set column_width 0.0
     foreach wrapper $wrappers {
+        if {$y < $core_top} {
+            set y [expr {$y - $stack_gap}]
+        }
         if {![dict exists $srams $wrapper]} {
             utl::error FLW 930 "no SRAM under $wrapper"
         }

@@ -45,13 +45,12 @@ proc center_of {iterms} {
     return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
 
-# Gives the pins a leaf buffer of their own, beside the leaf buffer nearest to them
-# and driven from the same parent net, so that they sit at the depth of every other
-# register of the tree.
-proc hang_on_new_leaf {pins name tree} {
+# Gives the pins a leaf buffer of their own at the given place, driven from the net that
+# feeds the leaf buffer nearest to them, or from the net above that for levels_up 1.
+proc hang_on_new_leaf {pins name tree location levels_up} {
     lassign $tree parent leaves
     set block [ord::get_db_block]
-    lassign [center_of $pins] x y
+    lassign $location x y
     set nearest ""
     set nearest_distance 0
     foreach net $leaves {
@@ -63,11 +62,14 @@ proc hang_on_new_leaf {pins name tree} {
             set nearest_distance $distance
         }
     }
-    set leaf_net [[$nearest findITerm Y] getNet]
+    set source [dict get $parent [[$nearest findITerm Y] getNet]]
+    for {set level 0} {$level < $levels_up} {incr level} {
+        set source [dict get $parent $source]
+    }
     set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [dict get $parent $leaf_net]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
         set inst [$iterm getInst]
@@ -78,7 +80,20 @@ proc hang_on_new_leaf {pins name tree} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 980 "[llength $pins] clock pins on ${name}_buffer beside [$nearest getName]"
+    utl::info FLW 980 "[llength $pins] clock pins on ${name}_buffer, fed from [$source getName]"
+}
+
+# Beside an SRAM's clock pin, outside the macro on the pin's side.
+proc beside_pin {iterm} {
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set width [[[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)] getWidth]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+        set x [expr {[$macro xMin] - $width - 500}]
+    } else {
+        set x [expr {[$macro xMax] + 500}]
+    }
+    return [list $x [expr {([$pin yMin] + [$pin yMax]) / 2}]]
 }
 
 foreach inst $::clock_muxes {
@@ -86,12 +101,16 @@ foreach inst $::clock_muxes {
 }
 
 # SINKS HUNG ON THE TREE
+# Each lane's registers and delay cell share a leaf at the depth of every other register.
+# An SRAM's pin lies up to 40 um inside the band, so its leaf buffer stands at the pin and
+# is fed from one level higher, which takes the wire to it out of the SRAM's latency.
 set tree [register_tree]
 foreach {lane pins} $::lane_clock_pins {
-    hang_on_new_leaf $pins lane_clock_leaf$lane $tree
+    hang_on_new_leaf $pins lane_clock_leaf$lane $tree [center_of $pins] 0
 }
 foreach iterm $::sram_clock_pins {
-    hang_on_new_leaf [list $iterm] [lindex [split [[$iterm getInst] getName] /] 0]_clock_leaf $tree
+    set name [lindex [split [[$iterm getInst] getName] /] 0]_clock_leaf
+    hang_on_new_leaf [list $iterm] $name $tree [beside_pin $iterm] 1
 }
 
 # LANE NETS
@@ -147,6 +166,39 @@ set_false_path -setup -from [get_ports scan_en]
 # that one corner at a time does not show. The flow leaves the lane pins out of repair,
 # the fixed lane cells hold the window, and it is checked one corner at a time.
 set_false_path -to [get_ports {dac0_data[*] dac1_data[*] dac2_data[*] dac3_data[*]}]
+
+# SCAN_MODE NET
+# The clock muxes and lane forwarding cells stand beside their clock pins on all four
+# edges, so the scan_mode net spans the block (618 ps of slew in the first routed
+# database, against 320). Under case analysis it is a constant, whose slew repair does
+# not see, so its design rules are repaired with the case lifted, and then set again.
+# Repair can't put a buffer in front of the held lane cells, so each of them gets its
+# own buffer beside it first.
+set scan_mode_net [$block findNet scan_mode]
+set scan_mode_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set count 0
+foreach iterm [$scan_mode_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![$inst isDoNotTouch]} continue
+    set buffer [odb::dbInst_create $block $scan_mode_buffer scan_mode_buffer$count]
+    set net [odb::dbNet_create $block scan_mode_held$count]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch 1
+    [$buffer findITerm A] connect $scan_mode_net
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+}
+utl::info FLW 982 "$count held scan_mode loads buffered"
+global_connect
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 # REPAIR
 estimate_parasitics -placement

@@ -2,13 +2,15 @@ include = ["signoff/kawarau_dpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The final database is the ECO stage's, in a work folder of its own.
 [vars]
 stage = "6_final"
+layout = "build/flow-eco"
 
 [files]
 synth = "build/flow/results/asap7/kawarau_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kawarau_dpd/base/$stage.odb"
-gds = "build/flow/results/asap7/kawarau_dpd/base/6_final.gds"
+odb = "$layout/results/asap7/kawarau_dpd/base/$stage.odb"
+gds = "$layout/results/asap7/kawarau_dpd/base/6_final.gds"
 
 # MODES
 [[mode]]
