@@ -43,10 +43,11 @@ final: $(RESULTS)/6_final.gds
 
 # CONTENT HASHES
 # A stage's hash file is rewritten only when the content of its inputs, the flow
-# command or an earlier stage's inputs change, so file dates never rerun a stage.
+# command or an earlier stage's inputs change, so file dates never rerun a stage. The
+# work folder is left out of the command, so that a finished variant can replace it.
 define content_hash
 	@mkdir -p $(HASHES)
-	@{ echo "$(ORFS)"; sha256sum $(2); cat $(3) /dev/null; } > $(1).new
+	@{ echo "$(subst WORK_HOME=$(WORK) ,,$(ORFS))"; sha256sum $(2); cat $(3) /dev/null; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 

@@ -37,9 +37,11 @@ ci:
 	$(MAKE) --no-print-directory early-placed
 
 # LAYOUT PICTURE
-# PICTURE_STAGE names the database, for example 3_place or 6_final.
+# PICTURE_STAGE names the database, for example 3_place, and PICTURE_RESULTS its folder
+# (the ECO stage's for 6_final).
 PICTURE_STAGE ?= 3_place
-picture: $(RESULTS)/$(PICTURE_STAGE).odb
+PICTURE_RESULTS ?= $(RESULTS)
+picture: $(PICTURE_RESULTS)/$(PICTURE_STAGE).odb
 	PICTURE_DATABASE=$< PICTURE_BOXES=$(WORK)/$(PICTURE_STAGE).boxes openroad -exit -no_splash scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK)/$(PICTURE_STAGE).boxes runs/$(PICTURE_STAGE).png 400
 
