@@ -176,3 +176,4 @@ clean-flow:
 FORCE:
 
 include mk/signoff.mk
+include mk/own_faults.mk

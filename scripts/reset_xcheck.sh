@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
-build=build/checks/reset_xcheck
+build=${RESET_XCHECK_WORK:-build/checks/reset_xcheck}
 models=$build/models
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 input=${1:-}
-build=build/checks/scan_shift
+build=${SCAN_SHIFT_WORK:-build/checks/scan_shift}
 models=$build/models
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 

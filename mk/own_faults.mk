@@ -1,0 +1,55 @@
+# OWN CHECKS ON BAD INPUTS
+# Each own check runs once on a copy of the clock tree database, or of the RTL, with a
+# known fault, and must give its own failing verdict. A check that could not run counts
+# as a miss. The database is no prerequisite, so that this target never starts the flow.
+FAULT_DATABASE ?= $(RESULTS)/4_cts.odb
+FAULT_WORK := build/own-faults
+FAULT_LOGS := $(FAULT_WORK)/logs
+OPENROAD_FAULT := FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2
+
+.PHONY: own-check-faults
+
+own-check-faults:
+	@test -r $(FAULT_DATABASE) || { echo "FAIL own-check-faults: can't read $(FAULT_DATABASE)"; exit 1; }
+	@mkdir -p $(FAULT_LOGS)
+	@missed=""; \
+	build() { name=$$1; shift; echo "== $$name"; \
+		if "$$@" > $(FAULT_LOGS)/$$name.build.log 2>&1; then grep -v '^\[' $(FAULT_LOGS)/$$name.build.log | tail -n 1; return 0; fi; \
+		echo "NOT RUN $$name: its bad input was not built, see $(FAULT_LOGS)/$$name.build.log"; \
+		missed="$$missed $$name"; return 1; }; \
+	damage() { rm -f $(FAULT_WORK)/$$1.odb; \
+		env FAULT_DATABASE=$(FAULT_DATABASE) FAULT_OUTPUT=$(FAULT_WORK)/$$1.odb $(OPENROAD_FAULT) tests/own_faults/$$2 \
+			&& test -r $(FAULT_WORK)/$$1.odb; }; \
+	expect() { FAULT_LOGS=$(FAULT_LOGS) tests/own_faults/expect_fail.sh "$$@" || missed="$$missed $$1"; }; \
+	\
+	build reset_xcheck tests/own_faults/csr_ready_unreset.sh $(FAULT_WORK)/rtl && \
+	expect reset_xcheck '^FAIL reset_xcheck: [12] of 2 runs failed$$' '^fb_start_ns=0: UNKNOWN ready ' \
+		env FLOW_HOME=$(FLOW_HOME) RESET_XCHECK_WORK=$(FAULT_WORK)/reset_xcheck scripts/reset_xcheck.sh $(FAULT_WORK)/rtl; \
+	\
+	build scan_shift damage scan_link_tied scan_link_tied.tcl && \
+	expect scan_shift '^FAIL scan_shift: SCAN FAIL, see ' '^CHAIN [0-9]+: no length' \
+		env FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_WORK=$(FAULT_WORK)/scan_shift scripts/scan_shift.sh $(FAULT_WORK)/scan_link_tied.odb; \
+	\
+	build slvt_share damage slvt_everywhere slvt_everywhere.tcl && \
+	expect slvt_share '^FAIL slvt_share: [0-9.]+% of the cells are SLVT, limit ' '^FIGURE slvt_share_pct ' \
+		env SLVT_INPUT=$(FAULT_WORK)/slvt_everywhere.odb $(OPENROAD_FAULT) scripts/slvt_share.tcl; \
+	\
+	build utilization damage core_shrunk core_shrunk.tcl && \
+	expect utilization '^FAIL utilization: [0-9.]+% used, limit ' '^FIGURE utilization_pct ' \
+		env UTILIZATION_DATABASE=$(FAULT_WORK)/core_shrunk.odb UTILIZATION_LIMIT_PCT=53 $(OPENROAD_FAULT) scripts/utilization.tcl; \
+	\
+	build latency damage dac_extra_stage dac_extra_stage.tcl && \
+	expect latency '^FAIL latency_check: .*the latency differs between pins' '^1 pins at a latency of [0-9]+ registers, such as dac2_data\[7\]$$' \
+		env LATENCY_DATABASE=$(FAULT_WORK)/dac_extra_stage.odb $(OPENROAD_FAULT) scripts/latency_check.tcl; \
+	\
+	build clock_skew damage clock_branch_delay clock_branch_delay.tcl && \
+	expect clock_skew '^FAIL clock_skew: .*fb_clk skew [0-9.]+ ps, limit 80.* at SS$$' '^FIGURE fb_clk_skew_ss_ps ' \
+		env SKEW_DATABASE=$(FAULT_WORK)/clock_branch_delay.odb SKEW_CORNER=SS $(OPENROAD_FAULT) scripts/clock_skew.tcl; \
+	\
+	build lane_skew damage lane_data_delay lane_data_delay.tcl && \
+	expect lane_skew '^FAIL lane_skew: .*lane 1 data from .* at SS$$' '^FIGURE lane_window_ss_ps ' \
+		env LANE_DATABASE=$(FAULT_WORK)/lane_data_delay.odb LANE_CORNER=SS LANE_TABLE=$(FAULT_WORK)/lane_skew_ss.csv \
+			$(OPENROAD_FAULT) scripts/lane_skew.tcl; \
+	\
+	if [ -n "$$missed" ]; then echo "FAIL own-check-faults: no failing verdict on a bad input from:$$missed"; exit 1; fi; \
+	echo "PASS own-check-faults"
