@@ -67,12 +67,15 @@ puts "ECO [expr {[llength [$block getInsts]] - [dict size $before]}] cells added
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer M7 -verbose 1]
-detailed_route {*}$route_args
-if {[check_antennas]} {
-    repair_antennas
+# With nothing changed, the routed wires stand as they are.
+if {[dict size $touched]} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 1]
     detailed_route {*}$route_args
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

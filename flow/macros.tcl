@@ -13,7 +13,10 @@ set core_left [expr {double([$core xMin]) / $micron}]
 set core_top [expr {double([$core yMax]) / $micron}]
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $micron}]
 set channel $::env(CHANNEL_UM)
-set stack_gap $::env(STACK_GAP_UM)
+# The gap is rounded up to whole M4 tracks: off the track grid, the router's pin
+# access wires clipped the lower SRAM's edge (26 shorts with a gap of 0.54 um).
+set m4_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $micron}]
+set stack_gap [expr {ceil($::env(STACK_GAP_UM) / $m4_pitch - 1e-6) * $m4_pitch}]
 
 set srams {}
 foreach inst [$block getInsts] {
