@@ -28,7 +28,7 @@ CTS_INPUTS := flow/backend.mk flow/clock_tree.tcl flow/lane_cells.tcl flow/post_
 GRT_INPUTS := flow/backend.mk flow/stage_report.tcl
 ROUTE_INPUTS := flow/backend.mk
 FINAL_INPUTS := flow/backend.mk flow/final_timing.tcl flow/stage_report.tcl
-ECO_INPUTS := flow/backend.mk flow/eco.tcl flow/final_timing.tcl flow/stage_report.tcl
+ECO_INPUTS := flow/backend.mk flow/eco_shift.tcl flow/eco.tcl constraints/shift.sdc flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: synth floorplan place cts grt route final eco cells early check-floorplan timing \
 	clock-checks clean-flow FORCE
@@ -110,15 +110,18 @@ $(RESULTS)/6_final.gds: $(HASHES)/final $(RESULTS)/5_route.odb
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO
-# The last timing misses of the routed database are repaired in a work folder of its
-# own, from the routed database and its extraction, and the flow then writes the final
+# The last misses of the routed database are repaired in a work folder of its own, from
+# the routed database and its extraction: hold in shift mode first, then slew, hold and
+# setup in func mode and the lane clock buffers. The flow then writes the final
 # database, netlist, parasitics and GDS there again.
 ECO_WORK := $(WORK)-eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/kawarau_dpd/base
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
+ECO_LANE_CLOCK_BUFFER := BUFx2_ASAP7_75t_R
 ECO_FLOW := $(subst WORK_HOME=$(WORK) ,WORK_HOME=$(ECO_WORK) ,$(BACKEND)) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_LANE_CLOCK_BUFFER=$(ECO_LANE_CLOCK_BUFFER)
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -128,7 +131,9 @@ $(ECO_RESULTS)/6_final.gds: $(HASHES)/eco $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	cp constraints/shift.sdc $(ECO_RESULTS)/6_0_shift.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	$(ECO_FLOW) run RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	$(ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds

@@ -475,6 +475,34 @@ These figures are estimates. They are replaced by a trial placement of the
 frozen RTL with the clock tree and hold repair, and the outline is fixed at RTL
 freeze from that placement.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 743bd84, the last change being the packed
+accumulator ring that the rtl check called for. A later RTL change needs a
+reason from a report, a review finding or a failing test.
+
+The frozen RTL synthesizes to 9,590 um² of cells, and the formula above gives
+the core, with the width fixed in ``flow/outline.mk`` and a core margin of
+1.08 um on every side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 151.524 um x 227.880 um
+   * - die width
+     - 153.684 um
+   * - die height
+     - 230.040 um
+   * - die_area_um2
+     - 35,353.5
+
+The trial placement with the clock tree and hold repair is recorded in the
+run table, with its utilization.
+
 Macro band
 ~~~~~~~~~~
 

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+load_design 6_0_shift.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -12,15 +12,32 @@ puts "ECO before"
 source flow/stage_report.tcl
 
 # CELLS BEFORE
+# The hold buffers of the shift-mode pass count as new.
+set shift_added [dict create]
+set in [open $::env(RESULTS_DIR)/6_0_shift_added.txt]
+foreach name [split [string trim [read $in]] \n] {
+    dict set shift_added $name 1
+}
+close $in
 set before [dict create]
+set cell_count 0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        incr cell_count
+    }
+    if {[dict exists $shift_added [$inst getName]]} continue
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # REPAIR
-# New buffers go where fill cells stood, and global routing follows each change.
+# New buffers go where fill cells stood, and global routing follows each change. Slew
+# is repaired here too: 46 loads of one net in u_basis0 read 356 ps against 320 at SS
+# once the wires were extracted.
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
@@ -42,35 +59,37 @@ foreach inst $locked {
 check_placement -verbose
 
 # TOUCHED NETS
-# The nets of every new, resized or moved cell lose their wires, so that the router
-# routes them afresh.
-set touched [dict create]
+# Once anything changed, every signal net loses its detailed wires and is routed again
+# from the global routes. With only the changed cells' nets and their neighbours' nets
+# cleared, the router stopped twice on an untouched scan-enable pin with no access point
+# (DRT-1231).
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
         lassign [dict get $before $name] master location
         if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+    incr changed
+}
+set rerouted 0
+if {$changed} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+puts "ECO [expr {[llength [$block getInsts]] - $cell_count}] cells added, $changed cells changed, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # ROUTING
 # With nothing changed, the routed wires stand as they are.
-if {[dict size $touched]} {
-    set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer M2 \
-        -top_routing_layer M7 -verbose 1]
+if {$changed} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
     detailed_route {*}$route_args
     if {[check_antennas]} {
         repair_antennas
@@ -80,6 +99,23 @@ if {[dict size $touched]} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {
     error "ECO left nets unrouted"
+}
+
+# LANE WINDOW
+# With sign-off's OCV, lane data reached the pins up to 33 ps after their lane clock at
+# SS, against 30, with 11 ps of hold to spare. The lane clock port buffers move from
+# LVT to RVT, which delays each lane clock by about 7 ps. The two cells share one
+# layout apart from the threshold implant, so no wire changes.
+set lane_clock_buffer [[ord::get_db] findMaster $::env(ECO_LANE_CLOCK_BUFFER)]
+foreach lane {0 1 2 3} {
+    set inst [$block findInst lane_clock_buffer$lane]
+    if {$inst eq "NULL"} {
+        error "no lane_clock_buffer$lane"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $lane_clock_buffer
+    $inst setDoNotTouch $held
 }
 
 # FILL
