@@ -37,6 +37,18 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# The nets of the shift-mode pass were made in another session, so incremental global
+# routing would not see them: each is joined again here, which marks it for routing.
+dict for {name flag} $shift_added {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -98,6 +110,11 @@ if {$changed} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            puts "ECO unrouted: [$net getName]"
+        }
+    }
     error "ECO left nets unrouted"
 }
 

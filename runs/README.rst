@@ -62,7 +62,7 @@ noted; a dash means the stage did not produce the figure.
      - -
      - rtl fails on 80 ring registers
    * - :doc:`06-route`
-     - this record's commit
+     - 6609b1a
      - detailed routing, GDS
      - +18.5 (flow's extraction)
      - 0
@@ -70,3 +70,21 @@ noted; a dash means the stage did not produce the figure.
      - -
      - 2
      - 34,517 core, 50.4% used
+   * - :doc:`07-power-grid`
+     - e1ef13a
+     - grid trials on the tree's database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13.5 mV of VDD drop, default activity
+   * - :doc:`08-signoff`
+     - 1932992
+     - GDS, whole sign-off in func and shift at SS, TT, FF
+     - -0.5 (sign-off), lanes -3.2
+     - -0.5
+     - -62.2 shift at FF, func met
+     - 0
+     - 0
+     - 34,529 core, 50.28% used

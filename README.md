@@ -2,38 +2,47 @@
 
 Kawarau-DPD is the transmit digital predistorter of one channel of a 4T4R RF-sampling transceiver. It takes two complex 16-bit samples per 1.0 GHz core_clk cycle (2 GS/s) from the band combiner on the west edge, adds third- and fifth-order memory-polynomial distortion terms to the delayed linear path, and drives four 16-bit DAC lanes with forwarded lane clocks on the east edge. On command it captures a 512-cycle segment of input, feedback and basis samples into seven SRAMs, runs one damped Gauss-Newton iteration on them, and leaves the new coefficients in a shadow bank. It is implemented flat in ASAP7 with OpenROAD-flow-scripts.
 
-![Routed layout](runs/5_route.png)
+![Routed layout](runs/6_final.png)
 
-The cells of the first routed database (run 06-route): the SRAM band on the north edge, the fabric in green, the basis generators in yellow and light green, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins, hold and repair buffers in white.
+The routed database of run 08 before its ECO stage: the SRAM band on the north edge, the fabric in green, the basis generators in yellow and light green, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins, hold and repair buffers in white.
 
 ## Status
 
-The RTL, the model, the testbench, the constraints and the flow to a routed GDS are in place. The first routed database has two M4 spacing violations at SRAM pins and a 2 ps hold miss at FF, and the whole sign-off run has not been made on it, so **the design is not signed off**.
+**The design is not signed off.** The first whole sign-off run (run 08, commit 1932992, on the routed database that `make final` builds) passed 26 of its checks and failed slack, electrical and record. The misses stand in `signoff/pending` with their figures. The ECO stage that answers the slack and slew misses (`make eco`) was still being brought up when these figures were recorded; see Open below.
+
+The RTL is frozen at commit 743bd84. The outline follows from it: core 151.524 um x 227.880 um, die 153.684 um x 230.040 um, die_area_um2 35,353.5 (see the specification's section on the outline).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2 samples per cycle | 2.000 | 03-function, d2193d8 |
-| Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins) | 03-function, d2193d8 |
-| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101; 8,225 at loop delay 511 (derived from the same schedule) | 03-function, d2193d8 |
-| Setup at SS after placement, internal | WNS at least -50 ps | +31.7 ps | 02-placement, 98a62f0 |
-| Setup at SS after global routing, all endpoints | met | +2.7 ps; hold +26.0 ps at SS, +7.3 ps at FF | 04-clock-tree, 4304d26 |
-| Setup and hold after detailed routing (flow's extraction) | met | setup +18.5 ps at SS; hold +12.1 ps at SS, **-2.0 ps** at FF | 06-route |
-| Router DRC | none | **2** M4 spacing markers at SRAM pins | 06-route |
-| DAC lane window at the pins | +-30 ps, SS and FF | -5.6 ps at SS, +2.5 ps at FF, routed (extracted) | 06-route |
-| core_clk insertion, skew | 350 ps, 80 ps | 274.6 ps, 60.4 ps at SS routed (extracted); 104.6 ps skew after the tree with estimated wires | 06-route; 04-clock-tree |
-| fb_clk insertion, skew | 350 ps, 80 ps | 126.1 ps, 7.6 ps at SS routed | 06-route |
-| Lane to lane | 80 ps | 5.3 ps at SS routed | 06-route |
-| SLVT share | at most 32% of cells | 23.6% routed | 06-route |
-| Utilization | 53% | 50.4% routed | 06-route |
-| Latency on the routed netlist | at most 15 registers | 13 on every combiner-to-DAC path (own script) | 06-route |
-| Cells | about 50,000 placed | 65,377 placed, 74,954 routed at MEM_DEPTH 1 (84,262 synthesized at 2) | 01-first-synthesis, 02-placement, 06-route |
-| Static IR drop | 3% per rail | open; the flow's own analysis with default sources reads **9.4%** | 06-route |
-| Coverage | 90% lines and branches | 99.45% lines, 97.2% branches | 03-function, d2193d8 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are proved equivalent (tests/mutants) | 03-function, 004f3e7 |
+| Throughput | 2 samples per cycle | 2.000 | 08, 1932992 |
+| Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins); 13 on every path of the routed netlist, 14 through the memory tap (own script) | 08, 1932992 |
+| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101; 8,225 at loop delay 511 (derived from the same schedule, not run) | 08, 1932992 |
+| Setup, func, SS/TT/FF (sign-off extraction, 5% OCV) | met | **-0.5 ps** at SS on one endpoint; met at TT and FF | 08, 1932992 |
+| Hold, func, SS/TT/FF | met | met (lane pins +11.2 ps at SS) | 08, 1932992 |
+| Hold, shift | met | **-62.2 ps** at FF, feedback-to-core paths | 08, 1932992 |
+| DAC lane window at the pins, sign-off | +-30 ps with OCV | **-3.2 ps** of setup slack at SS on 20 of 105 pins; met at TT and FF | 08, 1932992 |
+| DAC lane window, own table without OCV | +-30 ps at SS and FF | 10.8 ps at SS, 8.7 ps at FF; lane to lane 5.0 ps, 4.1 ps | 08, 1932992 |
+| core_clk insertion, skew (own script, sign-off SPEF) | 350 ps, 80 ps | 249.8 ps, 40.3 ps at SS; 166.7 ps, 34.6 ps at FF | 08, 1932992 |
+| fb_clk insertion, skew | 350 ps, 80 ps | 123.7 ps, 5.6 ps at SS; 77.4 ps, 6.3 ps at FF | 08, 1932992 |
+| Slew | 320 ps | **356 ps** at FF on 46 loads of one u_basis0 net | 08, 1932992 |
+| Static IR drop (estimate: SRAM power from Liberty and the specification's macro figures) | 3% per rail | 0.44% VDD, 0.64% VSS at 80.0 mW, sources at the assumed top M8 straps | 08, 1932992 |
+| DRC, LVS, routing, antenna | clean | DRC, LVS and routing pass; antenna N/A (the kit has no antenna rules) | 08, 1932992 |
+| SLVT share | at most 32% of cells | 23.86% | 08, 1932992 |
+| Utilization | 53% | 50.28% routed; 50.20% after the tree | 08, 1932992 |
+| Scan | 8 chains, every flip-flop | 8,211 of 8,211 flip-flops flushed on the routed netlist; chains 0 to 6 at 1,098 to 1,099, **chain 7 at 522** | 08, 1932992 |
+| Cells | about 50,000 placed | 68,194 synthesized, 74,487 routed at MEM_DEPTH 1 (10,188 um2) | 08, 1932992 |
+| Coverage | 90% lines and branches | pass (sign-off coverage check) | 08, 1932992 |
+| Mutants | 26 of 30, 14 of 20 | pass; the three survivors are proved equivalent (tests/mutants) | 08, 1932992 |
 
-Closed: the specification and interface documents, the bit-exact model, the RTL at full size, the testbench with every run passing, coverage and mutants, the constraints of both modes passing `signoff run --early` on the placed database, the floorplan, grid, scan swap and chains, and placed timing of every register-to-register path.
+Closed: the specification, model, RTL and testbench; coverage and mutants in CI; the floorplan, grid (run 07), scan chains and both clock trees; routing, fill and GDS; the whole sign-off run in func and shift at SS, TT and FF; the project's own checks on the routed database (all pass) and on bad inputs (`make own-check-faults`, each seen to fail); lock, design, bench, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and goals pass.
 
-Open: the two router markers and the FF hold miss (by ECO), the scan_mode slew (618 ps against 320 ps), the IR drop, the whole sign-off run and its pending list, IR drop, the rtl check on 80 accumulator-ring registers, the RTL freeze and the frozen outline, and the hand-off views. The figures that rest on the SRAMs' typical-only Liberty view are estimates.
+Open, each in `signoff/pending`:
+
+- Setup at SS (-0.5 ps), the lane window at SS (-3.2 ps), shift-mode hold (-62.2 ps) and the slew miss. `make eco` repairs them on the routed database (shift-mode delay on the feedback mux's scan_clk input, hold buffers, slew repair, RVT lane clock port buffers, a full detailed route). Its first complete runs missed: hold buffers at the feedback-to-core endpoints cost the core's FIFO read path 31.6 ps of setup, and a later version left nets unrouted. The stage is not yet part of a recorded sign-off run.
+- The `record` check reads runs/signoff.csv of run 08.
+- Scan balance: chain 7 (fb_clk registers only) holds 522 flip-flops against about 1,098, so "balanced within 5%" and "chain 7 on fb_clk" cannot both hold.
+
+The figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 ## Tools
 
@@ -60,9 +69,11 @@ It runs `signoff run signoff/kawarau_dpd.toml --only lock,design,bench,coverage,
 | model/ | bit-exact Python model of the datapath, the capture and one iteration |
 | tb/ | self-checking testbench, vector generator and generated vectors |
 | constraints/ | func and shift SDC |
-| flow/ | flow settings and hooks (floorplan, pins, macros, grid, scan, placement checks) |
+| flow/ | flow settings and hooks (floorplan, pins, macros, grid, scan, placement checks, clock trees, ECO) |
 | scripts/ | the project's own checks and reports |
+| tests/ | four-state reset and scan shift benches, mutant proofs, bad inputs for the own checks |
+| mk/ | make targets for sign-off, the own checks and their bad inputs |
 | signoff/ | sign-off configuration and the specification's limits |
 | runs/ | the run table, one record per run that decided something, layout pictures |
 
-Other make targets: `synth`, `floorplan`, `place`, `cells`, `timing`, `check-floorplan`, `early`, `function`, `reset-xcheck`, `picture`. Build results go to `build/`.
+Other make targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `cells`, `timing`, `check-floorplan`, `clock-checks`, `early`, `function`, `reset-xcheck`, `mutant-proofs`, `picture`, `power-sources`, `own-checks`, `own-check-faults`, and `signoff`, which rebuilds everything from a clean checkout to GDS and runs the sign-off command and the own checks. Build results go to `build/`.
