@@ -17,8 +17,11 @@ source flow/stage_report.tcl
 # endpoints cost the core's own FIFO read path 32 ps of setup in func mode, so the
 # feedback mux's scan_clk input gets a delay chain instead, which func mode never sees.
 # The chain grows one buffer at a time until the worst hold slack stops improving, and
-# hold repair then takes what is left. The first buffer makes the branch faster (it
-# sharpens the mux's input edge after the long scan_clk wire), so it is always kept.
+# the buffer that made it worse is taken out again. The first buffer makes the branch
+# faster (it sharpens the mux's input edge after the long scan_clk wire), so it always
+# stays. A later feedback tree shortens hold at the feedback input registers, whose
+# budget counts from the mean scan_clk arrival, so the two limit the chain, and hold
+# repair then takes what is left.
 proc worst_hold {} {
     set worst 1e9
     foreach name [sta::scenes] {
@@ -48,6 +51,12 @@ for {set stage 0} {$stage < 12 && $worst < $::env(ECO_HOLD_MARGIN)} {incr stage}
     set next [worst_hold]
     puts [format "ECO shift mode: %d delay buffers, worst hold %.1f ps" [expr {$stage + 1}] $next]
     if {$stage > 0 && $next < $worst + 1.0} {
+        set source [[$buffer findITerm A] getNet]
+        $mux_pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $mux_pin connect $source
+        puts [format "ECO shift mode: %d delay buffers kept, worst hold %.1f ps" $stage [worst_hold]]
         break
     }
     set worst $next
