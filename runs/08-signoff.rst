@@ -47,7 +47,8 @@ three:
      - 356 ps against 320 at FF, 46 loads of one net in u_basis0
    * - record
      - runs/signoff.csv
-     - no row yet
+     - no row yet; a second whole run with ``--record`` wrote it and gave
+       the same results
 
 IR drop read 0.44% on VDD and 0.64% on VSS (limit 3%) with the workload's
 80.0 mW and the 308 and 280 assumed top-grid source points; DRC, LVS, routing,
