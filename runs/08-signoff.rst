@@ -5,6 +5,16 @@ The flow ran from the frozen RTL (commit 743bd84) to GDS with the grid of run
 07 and the flow files of commit fc92698, then through the ECO stage, and the
 whole sign-off command ran on the result in both modes at SS, TT and FF.
 
+Outline
+-------
+
+The RTL is frozen at 743bd84, and the outline follows from its synthesized
+area as the design review's outline finding says: core 151.524 um x 227.880 um,
+die 153.684 um x 230.040 um, die_area_um2 35,353.5. After the tree and hold
+repair the placement used 50.20% of the core (the own utilization script,
+against 53%), and 50.28% routed, so the formula's growth factor of 1.15
+leaves some room.
+
 Routing
 -------
 
