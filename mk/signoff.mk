@@ -38,7 +38,7 @@ ci:
 
 # LAYOUT PICTURE
 # PICTURE_STAGE names the database, for example 3_place, and PICTURE_RESULTS its folder
-# (the ECO stage's for 6_final).
+# (build/flow-eco/results/asap7/kawarau_dpd/base for the ECO stage's database).
 PICTURE_STAGE ?= 3_place
 PICTURE_RESULTS ?= $(RESULTS)
 picture: $(PICTURE_RESULTS)/$(PICTURE_STAGE).odb
@@ -48,27 +48,27 @@ picture: $(PICTURE_RESULTS)/$(PICTURE_STAGE).odb
 # POWER SOURCES
 # The top's M8 pitch is assumed until the chip grid is known.
 TOP_M8_PITCH_UM := 21.6
-power-sources: $(ECO_RESULTS)/6_final.gds
-	SOURCES_DATABASE=$(ECO_RESULTS)/6_final.odb SOURCES_M8_PITCH_UM=$(TOP_M8_PITCH_UM) \
+power-sources: $(RESULTS)/6_final.gds
+	SOURCES_DATABASE=$(RESULTS)/6_final.odb SOURCES_M8_PITCH_UM=$(TOP_M8_PITCH_UM) \
 		SOURCES_TOML=signoff/power_sources.toml openroad -exit -no_splash scripts/power_sources.tcl
 
 # WHOLE SIGN-OFF
 # Everything is rebuilt from the committed files up to the GDS, then the sign-off
 # command and the project's own checks run on the same routed database. Each
 # check runs even when an earlier one fails, and the target fails if any did.
-FINAL_DATABASE := $(ECO_RESULTS)/6_final.odb
+FINAL_DATABASE := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/kawarau_dpd
 OWN_CHECK_LOGS := build/signoff/own
 OPENROAD_OWN := FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2
 
-signoff: $(ECO_RESULTS)/6_final.gds power-sources
+signoff: $(RESULTS)/6_final.gds power-sources
 	mkdir -p $(OWN_CHECK_LOGS)
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: $(ECO_RESULTS)/6_final.gds
+own-checks: $(RESULTS)/6_final.gds
 	mkdir -p $(OWN_CHECK_LOGS)
 	@status=0; \
 	run() { name=$$1; shift; echo "== $$name"; if "$$@" > $(OWN_CHECK_LOGS)/$$name.log 2>&1; then tail -n 1 $(OWN_CHECK_LOGS)/$$name.log; else status=1; grep -E 'FIGURE|FAIL' $(OWN_CHECK_LOGS)/$$name.log | tail -n 5; fi; }; \

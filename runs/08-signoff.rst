@@ -77,14 +77,43 @@ Causes and the ECO
 - Slew. One net in u_basis0 grew past the limit once its wires were
   extracted.
 
-The ECO stage (flow/eco_shift.tcl, then flow/eco.tcl) repairs hold in shift
-mode on the routed database with its extraction (267 hold buffers), then
-slew, hold and setup in func mode (one buffer, four threshold swaps), moves the
-four lane clock port buffers from LVT to RVT (about 7 ps later lane clocks),
-legalizes the new cells with every other cell locked, and routes every signal
-net again from the global routes. An earlier version cleared only the changed
-cells' nets and their neighbours' nets; detailed routing then stopped twice
-with DRT-1231 on an untouched scan-enable pin.
+The ECO stage (flow/eco_shift.tcl, then flow/eco.tcl) works on the routed
+database with its extraction. Four tries were made, none of which gave a
+database to sign off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Shift-mode hold
+     - Routing
+     - Result
+   * - 1
+     - 267 hold buffers
+     - nets of changed cells and of their neighbours
+     - DRT-1231 on an untouched scan-enable pin, twice
+   * - 2
+     - 267 hold buffers
+     - every signal net again from the global routes, 0 violations
+     - setup -31.6 ps at SS (flow's extraction) on u_fb_rx/fb_word: the
+       buffers sit at the read-path endpoints, which the core's read pointer
+       shares
+   * - 3
+     - a delay chain on the feedback mux's scan_clk input grown while it
+       helped, with the last buffer kept (7), then 130 hold buffers
+     - stopped by hand
+     - the seventh buffer made hold worse (-53.0 ps)
+   * - 4
+     - six chain buffers (-62.2 to -34.6 ps), then 132 hold buffers
+     - every signal net again, 0 violations
+     - 33 nets left without wires, so no final database
+
+In the fourth try the func-mode repair found no setup violation with the new
+buffers. Each try also repaired the slew (one buffer) and moved the four lane
+clock port buffers from LVT to RVT after routing. The unrouted nets of the
+fourth try were not looked into before the session ended; the pins of the
+shift-mode cells were joined again after incremental global routing started,
+which is new in that try.
 
 Own checks on the routed database
 ---------------------------------

@@ -2,10 +2,11 @@ include = ["signoff/kawarau_dpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The final database is the ECO stage's, in a work folder of its own.
+# The final database is the flow's. The ECO stage writes its own to build/flow-eco,
+# which -D layout=build/flow-eco selects.
 [vars]
 stage = "6_final"
-layout = "build/flow-eco"
+layout = "build/flow"
 
 [files]
 synth = "build/flow/results/asap7/kawarau_dpd/base/1_2_yosys.v"

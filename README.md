@@ -8,7 +8,7 @@ The routed database of run 08 before its ECO stage: the SRAM band on the north e
 
 ## Status
 
-**The design is not signed off.** The first whole sign-off run (run 08, commit 1932992, on the routed database that `make final` builds) passed 26 of its checks and failed slack and electrical; its figures are recorded in runs/signoff.csv. The misses stand in `signoff/pending` with their figures, and with that list the verdict for slack and electrical reads SIGNOFF OPEN. The ECO stage that answers the slack and slew misses (`make eco`) was still being brought up when these figures were recorded; see Open below.
+**The design is not signed off.** The first whole sign-off run (run 08, commit 1932992, on the routed database that `make final` builds) passed 26 of its checks and failed slack and electrical; its figures are recorded in runs/signoff.csv. The misses stand in `signoff/pending` with their figures, and with that list the verdict for slack and electrical reads SIGNOFF OPEN. The ECO stage meant to answer the slack and slew misses (`make eco`) does not finish yet; see Open below.
 
 The RTL is frozen at commit 743bd84. The outline follows from it: core 151.524 um x 227.880 um, die 153.684 um x 230.040 um, die_area_um2 35,353.5 (see the specification's section on the outline).
 
@@ -38,7 +38,7 @@ Closed: the specification, model, RTL and testbench; coverage and mutants in CI;
 
 Open, each in `signoff/pending`:
 
-- Setup at SS (-0.5 ps), the lane window at SS (-3.2 ps), shift-mode hold (-62.2 ps) and the slew miss. `make eco` repairs them on the routed database (shift-mode delay on the feedback mux's scan_clk input, hold buffers, slew repair, RVT lane clock port buffers, a full detailed route). Its first complete runs missed: hold buffers at the feedback-to-core endpoints cost the core's FIFO read path 31.6 ps of setup, and a later version left nets unrouted. The stage is not yet part of a recorded sign-off run.
+- Setup at SS (-0.5 ps), the lane window at SS (-3.2 ps), shift-mode hold (-62.2 ps) and the slew miss. `make eco` is meant to repair them on the routed database (a delay chain on the feedback mux's scan_clk input and hold repair in shift mode, slew repair, RVT lane clock port buffers, a full detailed route), but it does not finish yet. Its tries: hold buffers at the feedback-to-core endpoints alone cost the core's FIFO read path 31.6 ps of setup; routing only the changed nets stopped with DRT-1231; the last try left 33 nets unrouted. `make signoff` therefore judges the flow's own final database, and the ECO database can be judged with `-D layout=build/flow-eco`.
 - Scan balance: chain 7 (fb_clk registers only) holds 522 flip-flops against about 1,098, so "balanced within 5%" and "chain 7 on fb_clk" cannot both hold.
 
 The figures that rest on the SRAMs' typical-only Liberty view are estimates.
