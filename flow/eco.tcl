@@ -30,25 +30,9 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# New buffers go where fill cells stood, and global routing follows each change. Slew
-# is repaired here too: 46 loads of one net in u_basis0 read 356 ps against 320 at SS
-# once the wires were extracted.
+# New buffers go where fill cells stood. Slew is repaired here too: 46 loads of one net
+# in u_basis0 read 356 ps against 320 at FF once the wires were extracted.
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-
-# The nets of the shift-mode pass were made in another session, so incremental global
-# routing would not see them: each is joined again here, which marks it for routing.
-dict for {name flag} $shift_added {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
 repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -70,11 +54,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# TOUCHED NETS
-# Once anything changed, every signal net loses its detailed wires and is routed again
-# from the global routes. With only the changed cells' nets and their neighbours' nets
-# cleared, the router stopped twice on an untouched scan-enable pin with no access point
-# (DRT-1231).
+# ROUTES CLEARED
+# Once anything changed, every signal net loses its wires and the block is routed again,
+# globally and then in detail. Clearing only the changed cells' nets and their
+# neighbours' nets stopped the router twice on an untouched scan-enable pin with no
+# access point (DRT-1231), and incremental global routing left 33 nets of the shift-mode
+# pass without guides.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -94,9 +79,12 @@ if {$changed} {
             incr rerouted
         }
     }
+    source $::env(FASTROUTE_TCL)
+    pin_access
+    set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+    global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$grt_args
 }
 puts "ECO [expr {[llength [$block getInsts]] - $cell_count}] cells added, $changed cells changed, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # ROUTING
 # With nothing changed, the routed wires stand as they are.
