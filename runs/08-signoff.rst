@@ -115,6 +115,16 @@ fourth try were not looked into before the session ended; the pins of the
 shift-mode cells were joined again after incremental global routing started,
 which is new in that try.
 
+make signoff
+------------
+
+``make signoff`` (commit 789c3fd) found every stage up to date, wrote the
+power sources, ran the whole sign-off command and the own checks on the same
+database. Its verdict was SIGNOFF OPEN: 27 checks pass, record among them
+(every figure within 2% of runs/signoff.csv), and slack and electrical are
+open under signoff/pending. It was run on the cached build, not from a clean
+checkout.
+
 Own checks on the routed database
 ---------------------------------
 

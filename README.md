@@ -8,7 +8,7 @@ The routed database of run 08 before its ECO stage: the SRAM band on the north e
 
 ## Status
 
-**The design is not signed off.** The first whole sign-off run (run 08, commit 1932992, on the routed database that `make final` builds) passed 26 of its checks and failed slack and electrical; its figures are recorded in runs/signoff.csv. The misses stand in `signoff/pending` with their figures, and with that list the verdict for slack and electrical reads SIGNOFF OPEN. The ECO stage meant to answer the slack and slew misses (`make eco`) does not finish yet; see Open below.
+**The design is not signed off.** The first whole sign-off run (run 08, commit 1932992, on the routed database that `make final` builds) passed 26 of its checks and failed slack and electrical; its figures are recorded in runs/signoff.csv. The misses stand in `signoff/pending` with their figures. `make signoff` on the same database (commit 789c3fd) then gave **SIGNOFF OPEN**: 27 checks pass, record among them, slack and electrical are open, and every own check passes. The ECO stage meant to answer the slack and slew misses (`make eco`) does not finish yet; see Open below.
 
 The RTL is frozen at commit 743bd84. The outline follows from it: core 151.524 um x 227.880 um, die 153.684 um x 230.040 um, die_area_um2 35,353.5 (see the specification's section on the outline).
 
