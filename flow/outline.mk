@@ -1,5 +1,5 @@
 # OUTLINE
-# Left empty, the floorplan sizes the core from the synthesized cell area as the design
-# review's outline finding (R9) says. The width below is that figure for the frozen RTL,
-# so that the outline no longer follows synthesis. The height follows from ASPECT_RATIO.
-export CORE_WIDTH_UM = 151.524
+# Fixed at RTL freeze: the frozen RTL's placed area with its clock tree, cells, taps and
+# macros from run 08, over the target utilization gives the core, as a 3:2 rectangle.
+# Left empty, the floorplan estimates the core from the synthesized cell area instead.
+export FROZEN_PLACED_AREA_UM2 = 17361

@@ -22,8 +22,9 @@ source flow/scan_replace.tcl
 unset_case_analysis [get_ports scan_en]
 
 # OUTLINE
-# Core = (growth x scan netlist cell area + taps + macros) / utilization, as a 3:2
-# rectangle that is taller than wide. CORE_WIDTH_UM fixes the width once the RTL is frozen.
+# Core = frozen placed area / utilization, as a 3:2 rectangle that is taller than wide.
+# Before the freeze, the placed area is estimated as growth x scan netlist cell area +
+# taps + macros.
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -47,8 +48,8 @@ set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $micron / $micron}]
 set ratio $::env(ASPECT_RATIO)
 
-if {[info exists ::env(CORE_WIDTH_UM)] && $::env(CORE_WIDTH_UM) ne ""} {
-    set width $::env(CORE_WIDTH_UM)
+if {[info exists ::env(FROZEN_PLACED_AREA_UM2)] && $::env(FROZEN_PLACED_AREA_UM2) ne ""} {
+    set width [expr {sqrt($::env(FROZEN_PLACED_AREA_UM2) / $::env(TARGET_UTILIZATION) / $ratio)}]
 } else {
     set tap_total 0.0
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -62,11 +63,17 @@ if {[info exists ::env(CORE_WIDTH_UM)] && $::env(CORE_WIDTH_UM) ne ""} {
 set width [expr {round($width / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN_UM)
 
-# The north edge must lie on an M4 track, so that the pins of the SRAMs flush with it do too.
+# The north edge must lie on an M4 track, so that the pins of the SRAMs flush with it do
+# too. The nearest row count that does so is taken, fewer rows on a tie, since rounding
+# up alone took the die over the outline's area.
 set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
-set rows [expr {round($ratio * $width / $row_height)}]
-while {round(($margin + $rows * $row_height) * $micron) % $m4_pitch != 0} {
-    incr rows
+set nominal [expr {round($ratio * $width / $row_height)}]
+foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set rows [expr {$nominal + $step}]
+    if {round(($margin + $rows * $row_height) * $micron) % $m4_pitch == 0} break
+}
+if {round(($margin + $rows * $row_height) * $micron) % $m4_pitch != 0} {
+    utl::error FLW 913 "no row count near $nominal puts the north edge on an M4 track"
 }
 set height [expr {$rows * $row_height}]
 

@@ -35,8 +35,8 @@ own-check-faults:
 		env SLVT_INPUT=$(FAULT_WORK)/slvt_everywhere.odb $(OPENROAD_FAULT) scripts/slvt_share.tcl; \
 	\
 	build utilization damage core_shrunk core_shrunk.tcl && \
-	expect utilization '^FAIL utilization: [0-9.]+% used, limit ' '^FIGURE utilization_pct ' \
-		env UTILIZATION_DATABASE=$(FAULT_WORK)/core_shrunk.odb UTILIZATION_LIMIT_PCT=53 $(OPENROAD_FAULT) scripts/utilization.tcl; \
+	expect utilization '^FAIL utilization: [0-9.]+% used, target ' '^FIGURE utilization_pct ' \
+		env UTILIZATION_DATABASE=$(FAULT_WORK)/core_shrunk.odb UTILIZATION_TARGET_PCT=53 UTILIZATION_TOLERANCE_PCT=1 $(OPENROAD_FAULT) scripts/utilization.tcl; \
 	\
 	build latency damage dac_extra_stage dac_extra_stage.tcl && \
 	expect latency '^FAIL latency_check: .*the latency differs between pins' '^1 pins at a latency of [0-9]+ registers, such as dac2_data\[7\]$$' \

@@ -75,7 +75,7 @@ own-checks: $(RESULTS)/6_final.gds
 	run reset_xcheck env FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh; \
 	run scan_shift env FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(FINAL_DATABASE); \
 	run slvt_share env SLVT_INPUT=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/slvt_share.tcl; \
-	run utilization env UTILIZATION_DATABASE=$(FINAL_DATABASE) UTILIZATION_LIMIT_PCT=53 $(OPENROAD_OWN) scripts/utilization.tcl; \
+	run utilization env UTILIZATION_DATABASE=$(FINAL_DATABASE) UTILIZATION_TARGET_PCT=53 UTILIZATION_TOLERANCE_PCT=1 $(OPENROAD_OWN) scripts/utilization.tcl; \
 	run latency env LATENCY_DATABASE=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/latency_check.tcl; \
 	for corner in SS FF; do \
 		spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$(echo $$corner | tr A-Z a-z)*.spef $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \

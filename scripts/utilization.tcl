@@ -1,5 +1,6 @@
 # Utilization of a database (UTILIZATION_DATABASE): standard cells, taps and macros over
-# the core area, held to UTILIZATION_LIMIT_PCT. Fill and decap are not counted.
+# the core area, held to UTILIZATION_TARGET_PCT within UTILIZATION_TOLERANCE_PCT on each
+# side. Fill and decap are not counted.
 proc fail {text} {
     puts "FAIL utilization: $text"
     exit 1
@@ -37,15 +38,16 @@ proc measure {} {
     return [dict set areas core $core_area]
 }
 
-foreach name {UTILIZATION_DATABASE UTILIZATION_LIMIT_PCT} {
+foreach name {UTILIZATION_DATABASE UTILIZATION_TARGET_PCT UTILIZATION_TOLERANCE_PCT} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
+    if {$name ne "UTILIZATION_DATABASE" && (![string is double -strict $::env($name)] || $::env($name) <= 0)} {
+        fail "$name is not a positive number: $::env($name)"
+    }
 }
-set limit $::env(UTILIZATION_LIMIT_PCT)
-if {![string is double -strict $limit] || $limit <= 0} {
-    fail "UTILIZATION_LIMIT_PCT is not a number: $limit"
-}
+set target $::env(UTILIZATION_TARGET_PCT)
+set tolerance $::env(UTILIZATION_TOLERANCE_PCT)
 if {[catch measure areas]} {
     fail $areas
 }
@@ -57,8 +59,8 @@ puts [format "FIGURE cell_area_um2 %.1f" [dict get $areas cells]]
 puts [format "FIGURE tap_area_um2 %.1f" [dict get $areas taps]]
 puts [format "FIGURE macro_area_um2 %.1f" [dict get $areas macros]]
 puts [format "FIGURE utilization_pct %.2f" $utilization]
-puts [format "LIMIT utilization_pct %.2f" $limit]
-if {$utilization > $limit} {
-    fail [format "%.2f%% used, limit %.2f%%" $utilization $limit]
+puts [format "LIMIT utilization_pct %.2f +- %.2f" $target $tolerance]
+if {abs($utilization - $target) > $tolerance} {
+    fail [format "%.2f%% used, target %.2f%% +- %.2f" $utilization $target $tolerance]
 }
 puts "PASS utilization"

@@ -87,3 +87,18 @@ max = 15
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 16000
+
+# OUTLINE
+# Fixed at RTL freeze (743bd84): 53% of the frozen RTL's placed area with its clock
+# tree (17,361 um2 of cells, taps and macros), as a 3:2 rectangle whose long edges
+# face east and west.
+[[goal]]
+figure = "die_area_um2"
+min = 33300
+max = 33800
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.48
+max = 1.52
