@@ -7,7 +7,9 @@ cases were worked through it step by step: ordinary operation, limits with
 errors and mode changes, and the budgets. Every finding below was shown with
 its failing case, every one was accepted, and the specification carries its
 fix. None was answered by relaxing a requirement. Later work that changes the
-architecture gets the same review.
+architecture gets the same review. R12 to R14 come from such a review of the
+frozen outline, the scan clock balance of the two trees and the scan chain
+that joins the feedback and core registers.
 
 Findings
 --------
@@ -126,6 +128,43 @@ Findings
        power sources sit where the assumed top M8 straps cross them. The
        limits set the top supply layer to M7.
      - sign-off grid, routing and ir checks with the stated sources
+   * - R12
+     - With the outline at 53%, a row count rounded up until the north edge
+       lies on an M4 track gave 828 rows and a die of 33,849 um², over the
+       outline's 33,800. A macro flush with the north edge has its pins on the
+       M4 tracks only when the row count is 4 mod 8, and 821 rows, the nearest
+       to 3:2, put every band macro 0.018 um above the core edge or its pins
+       off track.
+     - low
+     - The floorplan takes the row count nearest to 3:2 that keeps the band on
+       the tracks, fewer rows on a tie: 820 rows, a core of 147.798 x
+       221.400 um and a die of 33,525 um² at a height over width of 1.491.
+     - floorplan check in CI (macros flush and inside the core) and the
+       sign-off goals die_area_um2 and die_aspect_ratio
+   * - R13
+     - One delay on the scan_clk leg cannot cancel the gap between the trees at
+       both corners. The gap scales by 1.40 from SS to FF, since wire delay
+       does not follow the corner, and kit delay cells by 2.0 to 2.2. Sized at
+       FF, the feedback registers end up 72 ps late at SS, and the core to
+       feedback crossings (reset request, read pointer) then miss hold by
+       about 34 ps, in the direction that the plan did not repair.
+     - medium
+     - The tree stage sizes the chain so that the errors at SS and FF are equal
+       and opposite, from the gaps measured with and without a trial chain.
+       Hold repair in shift mode covers every endpoint, so both directions of
+       the crossings.
+     - own clock check in shift mode (scan_clk insertion delay to each tree at
+       SS and FF) and sign-off hold in shift mode
+   * - R14
+     - With only QN on SDFHx1, a chain inverts only when its length is odd.
+       8,211 flip-flops in eight balanced chains give 1,026 or 1,027 each, so
+       some chains invert and others do not, and a test that expects every
+       chain to invert fails.
+     - low
+     - None needed in the design. The scan shift simulation finds each chain's
+       length as the delay at which scan_out repeats scan_in, inverted when
+       that delay is odd.
+     - scan shift simulation through all eight chains on the final netlist
 
 Further cases
 -------------

@@ -114,10 +114,22 @@ Modes
 
 The block has full scan. After synthesis our own script replaces every
 flip-flop by a scan flip-flop (SDFH), and the chains are stitched by placement
-into eight chains: chains 0 to 6 hold the core_clk registers and chain 7 the
-fb_clk registers, balanced within 5%. The clock gates (``dpd_clock_gate``,
-ICG cells) gate the capture and adaptation units when they are idle, and their
-SE pins are driven by scan_en.
+into eight chains of 1,026 or 1,027 flip-flops. Chain 7 starts with the 522
+fb_clk registers at the south edge and is filled up with the southmost core_clk
+registers, and chains 0 to 6 share the other core_clk registers. SDFH has only
+QN, so a chain of odd length inverts. The clock gates (``dpd_clock_gate``, ICG
+cells) gate the capture and adaptation units when they are idle, and their SE
+pins are driven by scan_en.
+
+In shift mode both trees carry scan_clk. The feedback tree is built for fb_clk
+and is about 100 ps shorter than the core tree, so the tree stage puts a chain
+of SLVT buffers on the scan_clk input of the feedback clock multiplexer. The
+chain is sized from the gap between the two trees' mean scan_clk arrivals,
+measured at SS and FF with and without a trial chain, so that the errors at the
+two corners are equal and opposite. The functional crossings, which are live in
+scan capture, and the domain boundary in chain 7 are then timed in shift mode
+with no exception, and hold repair in shift mode takes what is left. No lockup
+latch is needed.
 
 Units
 -----
@@ -482,9 +494,13 @@ The RTL is frozen at commit 743bd84, the last change being the packed
 accumulator ring that the rtl check called for. A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The frozen RTL synthesizes to 9,590 um² of cells, and the formula above gives
-the core, with the width fixed in ``flow/outline.mk`` and a core margin of
-1.08 um on every side:
+The outline is fixed from the first placement and routing of the frozen RTL
+(run 08), whose cells, taps and macros with the clock tree took 17,361 um². At
+53% this gives a core of 32,757 um², which ``flow/outline.mk`` holds as the
+frozen placed area. The floorplan takes the width of a 3:2 core of that area on
+the site grid, and the row count nearest to 3:2 that keeps the north edge, and
+with it the SRAM pins, on an M4 track (4 mod 8 rows). The core margin is
+1.08 um on every side.
 
 .. list-table::
    :header-rows: 1
@@ -492,16 +508,21 @@ the core, with the width fixed in ``flow/outline.mk`` and a core margin of
    * - Figure
      - Value
    * - core
-     - 151.524 um x 227.880 um
+     - 147.798 um x 221.400 um (2,737 sites, 820 rows)
    * - die width
-     - 153.684 um
+     - 149.958 um
    * - die height
-     - 230.040 um
+     - 223.560 um
    * - die_area_um2
-     - 35,353.5
+     - 33,524.6
+   * - die height over width
+     - 1.491
 
-The trial placement with the clock tree and hold repair is recorded in the
-run table, with its utilization.
+The specification's limits hold the die area between 33,300 and 33,800 um² and
+the height over width between 1.48 and 1.52. The 1.15 growth factor of the
+formula above overestimated the growth (measured 1.065), so run 08's core of
+151.524 um x 227.880 um was used to 50.3% only. Our utilization check holds the
+routed database to 53% within one point on each side.
 
 Macro band
 ~~~~~~~~~~
@@ -511,9 +532,9 @@ Macro band
   14 um: 5 x 16.72 + 3 x 14 = 83.6 + 42 = 125.6 um.
 - Height: 2 x 42 um for a stacked 256x64 pair and 84 um for a 256x128, so the
   band is 84 um deep.
-- In a 150 um core, 150 - 125.6 = 24.4 um of the width stays free for cells
-  and the north pins east of cap_fb, and 226 - 84 = 142 um of the height stays
-  below the band for the datapath.
+- In the 147.8 um core, 147.8 - 125.6 = 22.2 um of the width stays free for
+  cells and the north pins east of cap_fb, and 221.4 - 84.6 = 136.8 um of the
+  height stays below the band for the datapath.
 
 Combiner budgets
 ~~~~~~~~~~~~~~~~

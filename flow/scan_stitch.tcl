@@ -1,7 +1,10 @@
 # SCAN CHAINS
-# Chains 0 to 6 take the core_clk flip-flops and chain 7 the fb_clk ones. Each domain
-# is ordered along a serpentine of horizontal strips over its placed flip-flops and cut
-# into equal chains. SDFHx1 has only QN, so every chain inverts at each stage.
+# Chain 7 starts with the fb_clk flip-flops and is filled up with core_clk ones, and
+# chains 0 to 6 share the rest, so that the eight chains differ by one flip-flop at most.
+# Each domain is ordered along a serpentine of horizontal strips over its placed
+# flip-flops, from the south edge up. The fb_clk flip-flops sit at the south edge, so
+# the core_clk ones that fill chain 7 are the southmost. SDFHx1 has only QN, so a chain
+# of odd length inverts.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set strip [expr {round(10.0 * $micron)}]
@@ -82,14 +85,22 @@ if {[llength $core_flops] + [llength $feedback_flops] != $scan_flops} {
 }
 
 set chains {}
+set chain_count 8
+set scan_length [expr {($scan_flops + $chain_count - 1) / $chain_count}]
 set core_order [serpentine $core_flops $strip]
-set core_chains 7
+set fill [expr {$scan_length - [llength $feedback_flops]}]
+if {$fill < 0} {
+    utl::error FLW 943 "[llength $feedback_flops] fb_clk flip-flops do not fit one chain of $scan_length"
+}
+set feedback_chain [concat [serpentine $feedback_flops $strip] [lrange $core_order 0 [expr {$fill - 1}]]]
+set core_order [lrange $core_order $fill end]
+set core_chains [expr {$chain_count - 1}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $core_order] / $core_chains}]
     set last [expr {($chain + 1) * [llength $core_order] / $core_chains - 1}]
     lappend chains [lrange $core_order $first $last]
 }
-lappend chains [serpentine $feedback_flops $strip]
+lappend chains $feedback_chain
 
 # A chain must not end on a synchronizer's first stage, so an end flip-flop whose data
 # come from the other clock domain trades places with its predecessor.

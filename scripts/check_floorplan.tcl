@@ -323,10 +323,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set unchained [llength [lmap {name seen} $scan_flops {expr {$seen ? [continue] : $name}}]]
 report scan [expr {$unchained == 0}] "$unchained scan flip-flops on no chain"
-set core_lengths [lrange $lengths 0 6]
-set longest [tcl::mathfunc::max {*}$core_lengths]
-set shortest [tcl::mathfunc::min {*}$core_lengths]
-report scan [expr {$longest <= 1.05 * $shortest}] "chains 0 to 6 hold $shortest to $longest flip-flops"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+report scan [expr {$longest <= 1.05 * $shortest}] "the eight chains hold $shortest to $longest flip-flops"
 
 if {[llength $faults]} {
     error "check_floorplan: [llength $faults] faults in $::env(CHECK_DATABASE)"
