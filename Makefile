@@ -24,8 +24,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/pre_floorplan.tcl flow/s
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/lane_ports.tcl \
 	flow/check_placement.tcl constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := flow/backend.mk flow/clock_tree.tcl flow/lane_cells.tcl flow/post_clock_tree.tcl flow/stage_report.tcl \
-	constraints/func.sdc
-GRT_INPUTS := flow/backend.mk flow/stage_report.tcl
+	flow/scan_clock_balance.tcl scripts/clock_skew.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
+GRT_INPUTS := flow/backend.mk flow/pre_global_route.tcl flow/stage_report.tcl
 ROUTE_INPUTS := flow/backend.mk
 FINAL_INPUTS := flow/backend.mk flow/final_timing.tcl flow/stage_report.tcl
 ECO_INPUTS := flow/backend.mk flow/eco_shift.tcl flow/eco.tcl constraints/shift.sdc flow/final_timing.tcl flow/stage_report.tcl
@@ -94,7 +94,10 @@ $(RESULTS)/3_place.odb: $(HASHES)/place $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/4_cts.odb: $(HASHES)/cts $(RESULTS)/3_place.odb
 	rm -f $@
-	$(BACKEND) do-4_1_cts do-4_cts
+	$(BACKEND) do-4_1_cts
+	cp constraints/shift.sdc $(RESULTS)/4_1_shift.sdc
+	$(BACKEND) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(BACKEND) do-4_cts
 
 # Global routing stops here, so that congestion and timing are read before detailed routing.
 $(RESULTS)/5_1_grt.odb: $(HASHES)/grt $(RESULTS)/4_cts.odb
@@ -148,7 +151,8 @@ timing: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(RESULTS)/3_place.odb
 
-# Insertion delay and skew of both trees, and the lane table, at SS and FF on the tree's database.
+# Insertion delay and skew of both trees, scan_clk's to each tree in shift mode, and the lane
+# table, at SS and FF on the tree's database.
 # Every check runs and keeps its log, and the target fails if any of them failed. On a
 # routed database, CHECK_SPEF gives the extracted parasitics, for example
 # make clock-checks CHECK_DATABASE=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef
@@ -162,6 +166,10 @@ clock-checks: $(CHECK_DATABASE)
 	for corner in SS FF; do \
 		log=$(CHECK_LOGS)/$${stage}_clock_skew_$$corner.log; \
 		SKEW_DATABASE=$(CHECK_DATABASE) SKEW_CORNER=$$corner $(if $(CHECK_SPEF),SKEW_SPEF=$(CHECK_SPEF)) \
+			$(OPENROAD_CHECK) scripts/clock_skew.tcl > $$log 2>&1 || status=1; \
+		grep -E 'sinks|FIGURE|PASS|FAIL' $$log; \
+		log=$(CHECK_LOGS)/$${stage}_clock_skew_shift_$$corner.log; \
+		SKEW_MODE=shift SKEW_DATABASE=$(CHECK_DATABASE) SKEW_CORNER=$$corner $(if $(CHECK_SPEF),SKEW_SPEF=$(CHECK_SPEF)) \
 			$(OPENROAD_CHECK) scripts/clock_skew.tcl > $$log 2>&1 || status=1; \
 		grep -E 'sinks|FIGURE|PASS|FAIL' $$log; \
 		log=$(CHECK_LOGS)/$${stage}_lane_skew_$$corner.log; \

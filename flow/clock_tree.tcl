@@ -39,37 +39,52 @@ foreach inst [$block getInsts] {
 }
 
 # LANE CELLS
-# The lane registers, their inverters and port buffers are set to SLVT, which the plan
-# allows for these cells. The inverters and port buffers are held. The registers stay
-# free, since hold repair must reach their SI pins, which the scan chains thread
-# through, and a held register stops it (RSZ-3009).
+# The lane registers are set to SLVT, and the data inverters, data port buffers, delay
+# and forwarding cells and lane clock port buffers to the cells that centre the lane
+# window at SS and FF together, as the plan allows for these cells. With SLVT cells on
+# both sides, clock and data scale alike from SS to FF: the LVT clock cells of the first
+# routed database left 8 ps of total margin at SS. A smaller data inverter driving a
+# stronger port buffer narrows the spread between the rising and falling data edges at
+# the pins. Every lane cell but the registers is held. The registers stay free, since
+# hold repair must reach their SI pins, which the scan chains thread through, and a held
+# register stops it (RSZ-3009).
+proc swap_lane_cell {inst master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 973 "no cell $master_name for [$inst getName]"
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+}
 set lanes [lane_cells]
-set slvt_cells 0
 set ::lane_register_masters [dict create]
 dict for {lane cells} $lanes {
-    foreach inst [concat [dict get $cells registers] [dict get $cells inverters] [dict get $cells buffers]] {
-        set master_name [[$inst getMaster] getName]
-        set slvt_name [regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_SL]
-        $inst setDoNotTouch 0
-        $inst swapMaster [[ord::get_db] findMaster $slvt_name]
-        incr slvt_cells
-    }
-    foreach inst [concat [dict get $cells inverters] [dict get $cells buffers]] {
-        $inst setDoNotTouch 1
-    }
     foreach inst [dict get $cells registers] {
+        swap_lane_cell $inst [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
         dict set ::lane_register_masters $inst [$inst getMaster]
     }
-}
-utl::info FLW 970 "$slvt_cells lane cells set to SLVT"
-
-# LANE CLOCK PORT BUFFERS
-foreach lane {0 1 2 3} {
+    foreach inst [dict get $cells inverters] {
+        swap_lane_cell $inst $::env(LANE_DATA_INVERTER)
+        $inst setDoNotTouch 1
+    }
+    foreach inst [dict get $cells buffers] {
+        swap_lane_cell $inst $::env(LANE_DATA_PORT_BUFFER)
+        $inst setDoNotTouch 1
+    }
+    set delay [dict get $cells delay]
+    swap_lane_cell $delay $::env(LANE_DELAY_CELL)
+    $delay setDoNotTouch 1
+    set forward [$block findInst u_output/u_lane_clock$lane/u_forward]
+    if {$forward eq "NULL"} {
+        utl::error FLW 974 "lane $lane has no forwarding cell"
+    }
+    swap_lane_cell $forward $::env(LANE_FORWARD_CELL)
+    $forward setDoNotTouch 1
     set buffer [$block findInst lane_clock_buffer$lane]
-    $buffer setDoNotTouch 0
-    $buffer swapMaster [[ord::get_db] findMaster $::env(LANE_CLOCK_PORT_BUFFER)]
+    swap_lane_cell $buffer $::env(LANE_CLOCK_PORT_BUFFER)
     $buffer setDoNotTouch 1
 }
+utl::info FLW 970 "lane cells of four lanes set"
 
 # SINKS HUNG ON LATER
 # The SRAM clock pins and each lane's registers and delay cell leave the clock net

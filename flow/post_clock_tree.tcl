@@ -200,9 +200,25 @@ unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 
+source flow/scan_clock_balance.tcl
+
 # REPAIR
+# A scan link between two registers on one leaf meets hold by 15 to 26 ps at FF without
+# help, so the functional hold margin gave about half of the 8,211 links a buffer (7,545
+# hold buffers in the first routed database, for shift alone). Functional paths are
+# repaired with the flow's margin first, while the SI pins are left out, and the scan
+# links then with a margin of their own.
 estimate_parasitics -placement
+set si_pins {}
+foreach pin [get_pins -hierarchical */SI] {
+    if {[string match SDF* [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+        lappend si_pins $pin
+    }
+}
+set_false_path -hold -to $si_pins
 repair_timing_helper
+unset_path_exceptions -hold -to $si_pins
+repair_timing -hold -setup_margin 0 -hold_margin $::env(SCAN_HOLD_MARGIN) -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -80,6 +80,7 @@ own-checks: $(RESULTS)/6_final.gds
 	for corner in SS FF; do \
 		spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$(echo $$corner | tr A-Z a-z)*.spef $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
 		run clock_skew_$$corner env SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner $${spef:+SKEW_SPEF=$$spef} $(OPENROAD_OWN) scripts/clock_skew.tcl; \
+		run clock_skew_shift_$$corner env SKEW_MODE=shift SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner $${spef:+SKEW_SPEF=$$spef} $(OPENROAD_OWN) scripts/clock_skew.tcl; \
 		run lane_skew_$$corner env LANE_DATABASE=$(FINAL_DATABASE) LANE_CORNER=$$corner LANE_TABLE=$(OWN_CHECK_LOGS)/lane_skew_$$corner.csv $${spef:+LANE_SPEF=$$spef} $(OPENROAD_OWN) scripts/lane_skew.tcl; \
 	done; \
 	exit $$status
