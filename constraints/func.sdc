@@ -33,6 +33,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# DESIGN RULES
+# Every net is held to 32 loads, because placement estimates miss most of the via
+# resistance of a net with many pins. A 98-load net read 120 ps placed and 356 ps
+# extracted at FF.
+set_max_fanout 32 [current_design]
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -65,14 +71,15 @@ foreach lane {0 1 2 3} {
     set lane_outputs [get_ports "dac${lane}_data\[*\]"]
     set_output_delay -clock dac_lclk$lane -clock_fall -max -30 $lane_outputs
     set_output_delay -clock dac_lclk$lane -clock_fall -min 30 $lane_outputs
-    # Same-edge check of the forwarded lane clock and its data
+    # Setup against the falling edge that leaves with the launch, not the one a period
+    # later (the specification, Timing plan)
     set_multicycle_path -setup 0 -to [get_clocks dac_lclk$lane]
-    # Hold on the same edge as setup
+    # Setup 0 also moves hold a period earlier, and -1 returns it to the same edge
     set_multicycle_path -hold -1 -to [get_clocks dac_lclk$lane]
 }
 
-# The lane clock ports carry the generated clocks and are the reference of their
-# lane's window. As outputs they only have to leave within the period of core_clk.
+# Zero output delays keep check_setup from listing the lane clock ports as
+# unconstrained endpoints. The ports carry clocks, so no path is timed to them.
 set_output_delay -clock core_clk -max 0 [get_ports {dac_lclk[*]}]
 set_output_delay -clock core_clk -min 0 [get_ports {dac_lclk[*]}]
 

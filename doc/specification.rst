@@ -611,14 +611,19 @@ Timing plan
   -1 for hold.
 - The two lane multicycles are exceptions between core_clk and its own
   generated clock, and they are true. Each lane register launches on the
-  core_clk rising edge, and its lane clock is core_clk inverted, so the lane
-  clock's falling edge is that same launching edge seen through the forwarding
-  cell. The DAC samples on the following rising edge, half a period later. The
-  checks therefore belong on the falling edge that coincides with the launch,
-  which is what multicycle 0 (setup) and -1 (hold) select. The testbench
-  asserts the relation in every cycle of every run: a quarter period after each
-  core_clk edge, every lane clock must be low while core_clk is high and high
-  while it is low. The DAC words come straight from the lane registers.
+  core_clk rising edge. Its lane clock leaves the same leaf through the delay
+  cell, the forwarding cell and the port buffer, and only the forwarding cell
+  inverts (scan_mode is 0 in func mode), so the lane clock's falling edge is
+  that same launching edge. The DAC samples on the following rising edge, half
+  a period later. The checks therefore belong on the falling edge that
+  coincides with the launch. Without the exceptions, setup would be checked
+  against the falling edge one period later. Multicycle 0 moves it back onto
+  the launching edge, and since the hold check stays one period before the
+  setup edge, hold -1 moves it forward onto the same edge. The testbench
+  asserts the relation in every cycle after the first reset of every run: a
+  quarter period after each core_clk edge, every lane clock must be low while
+  core_clk is high and high while it is low. The DAC words come straight from
+  the lane registers.
 - The crossings from fb_clk to core_clk are bounded by a maximum delay with the
   clock latencies ignored, and their hold checks are false paths. No crossing
   is cut with a clock group.

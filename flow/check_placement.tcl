@@ -32,9 +32,9 @@ if {$::env(CHECK_ENDPOINTS)} {
 } else {
     set setup_checks {-multiple_clock -no_clock -no_input_delay -loops -generated_clocks}
 }
-with_output_to_variable setup_report {
-    check_setup -verbose {*}$setup_checks
-}
+# The report is caught from a command built here, since with_output_to_variable runs a
+# braced body in a scope of its own, where setup_checks is unknown and the error was lost.
+with_output_to_variable setup_report [list check_setup -verbose {*}$setup_checks]
 if {[string trim $setup_report] ne ""} {
     puts $setup_report
     lappend faults "check_setup finds unconstrained or unclocked timing in $::env(CHECK_SDC)"

@@ -1,4 +1,7 @@
 SIGNOFF_CONFIG := signoff/kawarau_dpd.toml
+# The flow's last stage is the ECO, whose database sign-off judges by default.
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_DATABASE := $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_JOBS ?= 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -48,27 +51,28 @@ picture: $(PICTURE_RESULTS)/$(PICTURE_STAGE).odb
 # POWER SOURCES
 # The top's M8 pitch is assumed until the chip grid is known.
 TOP_M8_PITCH_UM := 21.6
-power-sources: $(RESULTS)/6_final.gds
-	SOURCES_DATABASE=$(RESULTS)/6_final.odb SOURCES_M8_PITCH_UM=$(TOP_M8_PITCH_UM) \
+power-sources: $(FINAL_RESULTS)/6_final.gds
+	SOURCES_DATABASE=$(FINAL_DATABASE) SOURCES_M8_PITCH_UM=$(TOP_M8_PITCH_UM) \
 		SOURCES_TOML=signoff/power_sources.toml openroad -exit -no_splash scripts/power_sources.tcl
 
 # WHOLE SIGN-OFF
 # Everything is rebuilt from the committed files up to the GDS, then the sign-off
 # command and the project's own checks run on the same routed database. Each
 # check runs even when an earlier one fails, and the target fails if any did.
-FINAL_DATABASE := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/kawarau_dpd
+# For example --record, to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 OWN_CHECK_LOGS := build/signoff/own
 OPENROAD_OWN := FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2
 
-signoff: $(RESULTS)/6_final.gds power-sources
+signoff: $(FINAL_RESULTS)/6_final.gds power-sources
 	mkdir -p $(OWN_CHECK_LOGS)
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(ECO_WORK) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-own-checks: $(RESULTS)/6_final.gds
+own-checks: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(OWN_CHECK_LOGS)
 	@status=0; \
 	run() { name=$$1; shift; echo "== $$name"; if "$$@" > $(OWN_CHECK_LOGS)/$$name.log 2>&1; then tail -n 1 $(OWN_CHECK_LOGS)/$$name.log; else status=1; grep -E 'FIGURE|FAIL' $(OWN_CHECK_LOGS)/$$name.log | tail -n 5; fi; }; \

@@ -2,14 +2,14 @@ include = ["signoff/kawarau_dpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The final database is the flow's. The ECO stage writes its own to build/flow-eco,
-# which -D layout=build/flow-eco selects.
+# The final database is the ECO stage's, the flow's last. -D layout=build/flow selects
+# the routed database before the ECO.
 [vars]
 stage = "6_final"
-layout = "build/flow"
+layout = "build/flow-eco"
 
 [files]
-synth = "build/flow/results/asap7/kawarau_dpd/base/1_2_yosys.v"
+synth = "$layout/results/asap7/kawarau_dpd/base/1_2_yosys.v"
 odb = "$layout/results/asap7/kawarau_dpd/base/$stage.odb"
 gds = "$layout/results/asap7/kawarau_dpd/base/6_final.gds"
 
