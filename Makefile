@@ -114,17 +114,17 @@ $(RESULTS)/6_final.gds: $(HASHES)/final $(RESULTS)/5_route.odb
 
 # ECO
 # The last misses of the routed database are repaired in a work folder of its own, from
-# the routed database and its extraction: hold in shift mode first, then slew, hold and
-# setup in func mode and the lane clock buffers. The flow then writes the final
-# database, netlist, parasitics and GDS there again.
-ECO_WORK := $(WORK)-eco
+# the routed database and its extraction: hold in shift mode in one session, then slew,
+# hold and setup in func mode in a second, which routes only the changed nets. With
+# nothing to repair the routed database and the flow's final views are copied unchanged.
+ECO_WORK ?= $(WORK)-eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/kawarau_dpd/base
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
-ECO_LANE_CLOCK_BUFFER := BUFx2_ASAP7_75t_R
+ECO_HOLD_DELAY_CELL := BUFx2_ASAP7_75t_R
 ECO_FLOW := $(subst WORK_HOME=$(WORK) ,WORK_HOME=$(ECO_WORK) ,$(BACKEND)) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_LANE_CLOCK_BUFFER=$(ECO_LANE_CLOCK_BUFFER)
+	ECO_HOLD_DELAY_CELL=$(ECO_HOLD_DELAY_CELL)
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -139,7 +139,11 @@ $(ECO_RESULTS)/6_final.gds: $(HASHES)/eco $(RESULTS)/6_final.gds
 	$(ECO_FLOW) run RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	$(ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW) do-6_report do-gds
+	if cmp -s $(ECO_RESULTS)/6_0_routed.odb $(ECO_RESULTS)/6_1_fill.odb; then \
+		cp $(addprefix $(RESULTS)/6_final.,odb def v spef gds) $(ECO_RESULTS)/; \
+	else \
+		$(ECO_FLOW) do-6_report do-gds; \
+	fi
 
 # REPORTS AND CHECKS
 cells: $(RESULTS)/1_synth.odb
@@ -188,5 +192,6 @@ clean-flow:
 
 FORCE:
 
+include mk/handoff.mk
 include mk/signoff.mk
 include mk/own_faults.mk

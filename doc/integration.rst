@@ -1,214 +1,565 @@
 Integration notes
 =================
 
-Kawarau-DPD is hardened flat as one macro, ``kawarau_dpd``, and the transceiver
+Kawarau-DPD is hardened flat as one block, ``kawarau_dpd``, and the transceiver
 top places four of them, one per transmit channel. Each sits with the band
 combiner to its west, the RF DAC's digital front end to its east and the
-observation ADC's feedback link to its south. Reset and scan come from the
-north. These notes say what the top receives with the block and what it must
-provide. The ports and their behaviour are specified in :doc:`interface`.
+observation ADC's feedback link to its south, and it takes reset and scan from
+the north. These notes say what the top receives with the block and what it
+must provide. The ports and their behaviour are specified in :doc:`interface`.
 
-Figures marked open are not measured yet. They are filled in from the routed
-database that the hand-off is built from.
+Every figure below names the run it comes from. The current ones are from
+run 08 (commit f2f98e6), recorded in the run record "First whole sign-off
+run", and the hand-off views were written from that run's routed database.
+The block is not signed off: run 08 gave SIGNOFF OPEN, with setup at SS, the
+lane window at SS, shift-mode hold and one slew limit open. The outline and
+the scan chains change in the next run, so their figures are kept in tables
+of their own. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database. None of them is kept
-in the repository.
+``make handoff`` writes the views into build/handoff/ from the routed database
+that sign-off judges. HANDOFF_RESULTS names that database's results folder.
+It is the flow's own by default, and it is set to the ECO stage's folder once
+that database is the judged one (on the command line, or before mk/handoff.mk
+is read). ``make abstract-check`` holds the LEF and Liberty views to the
+database, and ``make lane-table`` writes the per-lane skew table. At most two
+openroad sessions of two threads run at once. Nothing under build/ is kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 50 26
+   :widths: 12 22 36 30
 
    * - View
+     - Files
      - Contents
-     - Status
+     - Left out
    * - GDS
-     - the full layout, macros included
-     - open
+     - kawarau_dpd.gds
+     - the flow's final GDS, copied unchanged
+     - the SRAM layout: the kit's fakeram macros have no GDS, so their seven
+       cells are empty
    * - LEF
-     - abstract with pins, obstructions on M1 to M7, and the M7 supply straps as
-       pins
-     - open
-   * - Liberty abstract
-     - timing model at SS and FF, each written in its own session from an SDC
-       without the port driving cell
-     - open
+     - kawarau_dpd.lef
+     - the die outline as a CLASS BLOCK macro, every signal pin on its edge
+       and layer, VDD and VSS as the block's M7 straps, and obstructions on
+       M1 to M7
+     - the block's own metal, obstructions on via layers, antenna data (the
+       kit has no antenna rules)
+   * - Liberty
+     - kawarau_dpd_SS.lib, kawarau_dpd_TT.lib, kawarau_dpd_FF.lib
+     - one cell per corner in func mode: setup and hold at every input,
+       clock-to-output at every output, core_clk to each lane clock, and the
+       insertion delays of core_clk and fb_clk
+     - shift mode, OCV derates, clock uncertainty, early clock-to-output and
+       port driving cells (see below)
    * - netlist
-     - final netlist with scan flip-flops and stitched chains
-     - open
+     - kawarau_dpd.v, kawarau_dpd_physical.v
+     - the routed netlist with its scan flip-flops and chains, without and
+       with the physical-only cells (taps, decaps, fillers)
+     - supply connections in kawarau_dpd.v
    * - SPEF
-     - extracted parasitics of the final layout, per corner
-     - open
+     - kawarau_dpd_SS.spef, kawarau_dpd_TT.spef, kawarau_dpd_FF.spef
+     - the parasitics of every signal net of the routed database
+     - corner-specific RC: the kit has one set of extraction rules, so the
+       three files are one extraction
    * - SDC
-     - func and shift modes, with the lane clocks as generated clocks on their
-       ports and the lane window as output delays against them
-     - open
-   * - per-lane skew table
-     - for each lane at SS and FF, the earliest and latest data edge against
-       the lane clock's falling edge at the pins, and the skew between lanes
-     - open
+     - kawarau_dpd_func_SS.sdc to kawarau_dpd_shift_FF.sdc
+     - the committed func and shift constraints as the timer holds them at
+       each corner
+     - the reasons written beside the exceptions, which stay in the committed
+       SDC
+   * - lane table
+     - runs/lane_skew.csv, kept in the repository
+     - the earliest and latest data edge of each lane against its lane
+       clock's falling edge at the pins, at SS and FF
+     - OCV (sign-off times the window with it)
 
-Timing in these views rests on the abstract SRAM models (fakeram), so the
-figures near the memories are estimates.
+GDS and netlists
+~~~~~~~~~~~~~~~~
+
+- The GDS is the flow's stream of the routed database with the kit's cells
+  merged. The SRAM cells carry no shapes, because the kit gives the fakeram
+  macros no layout.
+- kawarau_dpd.v holds every cell that has a signal pin, as the flow writes it
+  for sign-off. kawarau_dpd_physical.v adds the taps, decaps and fillers and
+  gives every cell its VDD and VSS, for LVS and power work.
+
+LEF
+~~~
+
+- Read it after the technology LEF. The macro is 153.684 um by 230.040 um
+  (run 08) with its origin at the lower left. SYMMETRY X Y allows mirrored
+  copies.
+- Signal pins are 0.024 um by 0.192 um rectangles that touch the die edge, on
+  M4 (west and east, horizontal) or M5 (north and south, vertical).
+- Each of M1 to M7 is obstructed over the whole die except one minimum spacing
+  around each pin on that layer, so the top reaches a pin only from outside
+  the block, and its M8 straps reach the supply pins only through V7 vias
+  onto them. Nothing is drawn or obstructed on M8 or M9.
+
+Liberty
+~~~~~~~
+
+- Read the view of the corner that is being timed, and only that one, in one
+  session. With several corners loaded, the fast view would take the slow
+  clock-to-output.
+- Each view was written by write_timing_model in its own session, with only
+  that corner's cell libraries (the kit's *_SS_nldm, *_TT_nldm or *_FF_nldm
+  files of the L, R and SL flavours, which the platform lists as WC, TC and
+  BC_NLDM_LIB_FILES), the extracted parasitics, and the func SDC
+  without its set_driving_cell and set_load lines. The tool would count the
+  clock port's driving cell into every arc, and add the SDC's 5 fF to every
+  load of the output tables.
+- Input constraints are scalars for an ideal input transition, against the
+  clock edge at the block's own clock pin. Output delays are tables of the
+  load. The top's driver and wire at each pin add to them.
+- The view defines no lane clocks. Each dac_lclk pin has one
+  combinational, negative unate arc from core_clk, so the top propagates
+  core_clk through the block and creates each lane clock again on the
+  block's pin, for example::
+
+      create_generated_clock -name dac_lclk0 -source [get_pins u_dpd0/core_clk] \
+          -divide_by 1 -invert [get_pins {u_dpd0/dac_lclk[0]}]
+
+  In OpenSTA with one instance and the SS view of run 08, dac_lclk[0] so made
+  falls 301.8 ps after core_clk at the block's pin, and dac0_data[0] follows
+  6.5 ps later. write_timing_model gave these pins two edge arcs with a
+  meaningless delay for the transition that the inverting path never makes,
+  and the hand-off keeps their real halves only.
+- VDD and VSS appear as plain pins without arcs, as write_timing_model
+  writes them. scan_clk, scan_mode and scan_en have no arcs, because the view
+  is of func mode.
+- The values are nominal at the corner: the views carry no OCV derate and no
+  clock uncertainty, and each output has one clock-to-output, the late one.
+  Flat timing of the block with the SDC's 5% derates and uncertainty needs
+  more than the views at the ports, as in the table below. The top must
+  cover these by margin or by flat timing, which is the sign-off of the
+  levels together.
+- The SRAMs have a typical view only, which every corner reads. Figures that
+  involve them, such as the insertion delays to their clock pins, are
+  estimates.
+
+What flat timing of run 08 adds to the views, from ``make abstract-check``
+(largest over each group of ports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports, run 08
+     - SS
+     - TT
+     - FF
+   * - combiner inputs, setup and hold with derates and uncertainty
+     - +47.0 ps, +25.6 ps
+     - +42.5 ps, +20.9 ps
+     - +40.1 ps, +18.4 ps
+   * - feedback inputs, setup and hold with derates and uncertainty
+     - +37.3 ps, +15.7 ps
+     - +35.4 ps, +13.7 ps
+     - +34.4 ps, +12.6 ps
+   * - combiner outputs, clock-to-output later and earlier with derates
+     - +18.4 ps, -35.7 ps
+     - +13.6 ps, -25.8 ps
+     - +11.0 ps, -20.8 ps
+   * - lane outputs, as above
+     - +15.7 ps, -32.6 ps
+     - +11.9 ps, -23.7 ps
+     - +9.9 ps, -19.5 ps
+   * - lane clocks, as above
+     - +15.9 ps, -38.1 ps
+     - +12.1 ps, -28.7 ps
+     - +10.1 ps, -24.0 ps
+
+Even without derates the earliest clock-to-output lies before the view's:
+by up to 19.9 ps (combiner), 17.9 ps (lanes) and 23.4 ps (lane clocks) at SS,
+and 11.1 ps, 10.2 ps and 14.7 ps at FF, because the early analysis sees
+smaller load capacitances. Hold at the top must allow for this.
+
+SPEF
+~~~~
+
+The parasitics are extracted from the routed database by the kit's rules
+(rcx_patterns.rules, model 0, coupling kept above 0.1 fF) with the via
+resistances that the database holds from the platform's setRC.tcl. These are
+the rules of the sign-off extraction, whose SS, TT and FF files are one
+extraction too. On run 08 the result equals the flow's own SPEF apart from
+its date, and the sign-off SPEF apart from the hierarchy separator. Net names
+are those of kawarau_dpd.v, with the hierarchy separator escaped. For flat
+timing at the top, read each copy's SPEF with ``read_spef -path`` and the
+instance name.
+
+SDC
+~~~
+
+Each SDC view is the committed constraint file of its mode, read on the
+routed database at one corner with the extracted parasitics and written back
+by write_sdc, in ps and fF. The committed files count the combiner, reset and
+scan budgets from the mean clock arrival at the block's registers, through a
+helper of the sign-off command. In the views these are plain delays with a
+``-reference_pin`` on the register nearest that mean at the view's corner,
+so the register can differ between corners. The views name the block's own
+ports and pins, so a flat top prefixes its instance path.
+
+Per-lane skew table
+~~~~~~~~~~~~~~~~~~~
+
+``make lane-table`` runs scripts/lane_skew.tcl at SS and FF on the judged
+database with the hand-off's parasitics and writes runs/lane_skew.csv. Its
+first line names the generator, the database, the run and the checkout. Each
+row gives, for one lane and corner, the earliest and latest data edge minus
+the lane clock's falling edge at the pins, midway between early and late
+timing, and the lane clock's arrival after the core_clk edge.
+
+Abstract check
+~~~~~~~~~~~~~~
+
+``make abstract-check`` (named in HANDOFF_CHECKS for make signoff) runs
+scripts/abstract_check.tcl in one session per corner. The LEF is held to the
+database pin by pin (name, direction, use, layer, edge and shape), with
+obstructions on M1 to M7, none on M8 or M9, and none over a pin. Each Liberty
+view is held to flat timing of the database at its corner, with the same SDC
+and without derates or uncertainty as the view is written: setup and hold at
+every input, clock-to-output at every output at the SDC's 5 fF, the lane
+clock arcs and the insertion delays. The tolerance is 2 ps. A missing file,
+section, pin or arc, or a line that the check cannot parse, fails it.
+
+On run 08 the check passed: 248 LEF pins agreed with the database, and at
+each corner 754 Liberty values lay within 0.09 ps of flat timing.
+``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check on a
+LEF with dac2_data[7] moved 0.576 um along its edge, a LEF without fb_data[3],
+and an SS view whose rising setup at fb_data[10] is 20 ps larger, and each
+gave the check's failing verdict.
 
 Physical
 --------
 
-- Outline: a 3:2 rectangle with the long edges east and west, planned at about
-  150 um by 226 um. The outline is fixed at RTL freeze from a trial placement,
-  and the figure is open until then.
-- The seven SRAMs form a band along the north edge. The north pins sit where
-  the band leaves the edge free.
-- Signals and clocks are routed on M1 to M7. M8 and M9 are left free for the
-  top, which may route over the block there.
-- The supply pins (VDD and VSS) are the block's M7 straps. The top's M8 straps
-  must cross them and drop vias onto them.
-- We assume a pitch for the top's M8 straps, and the IR drop of the block is
-  computed with sources where those straps cross our M7 straps. The assumed
-  pitch is the one in the power grid script and the sign-off configuration.
-  It stays an assumption until the chip's grid is known. If the top's pitch is
-  wider, our IR figure no longer holds.
-- The IR-drop limit of the block is 3% of the typical supply per rail, counted
-  from our M7 straps down. The top's own drop to our straps adds to it, so the
-  top keeps its part of the chip's budget separately.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-Clocks to provide
------------------
+   * - Outline
+     - Run 08
+     - Next run
+   * - die
+     - 153.684 um x 230.040 um, 35,353.5 um²
+     - 33,300 to 33,800 um², the specification's limits
+   * - core (margin 1.08 um on every side)
+     - 151.524 um x 227.880 um
+     - open
+   * - utilization of the core
+     - 50.28%
+     - open
+
+The long edges face east and west. The seven SRAMs form a band along the north
+edge, and the north pins sit east of it. Signals and clocks are routed on M2
+to M7. M8 and M9 are left free for the top, which may route over the block
+there.
+
+Pin map
+~~~~~~~
+
+Positions are pin centres along the edge, in um from the die's lower left
+corner, for run 08's outline. Pins stand 0.288 um apart (0.576 um on the
+north edge), and buses are in order from the first position given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 12 62
+   :widths: 12 8 40 40
+
+   * - Edge
+     - Layer
+     - Pins, run 08
+     - Position
+   * - west
+     - M4
+     - cmb_st_valid, cmb_st_data[31:0], core_clk, cmb_in_flag,
+       cmb_in_valid, cmb_in_data[63:0], from north to south
+     - y = 87.420 down to 58.908; core_clk at 77.916
+   * - east
+     - M4
+     - for each lane N from 0 (north) to 3: dacN_data[15:8], dac_lclk[N],
+       dacN_data[7:0], then a gap of three tracks
+     - y = 84.540 down to 62.652; dac_lclk[0] to [3] at 82.236, 76.476,
+       70.716 and 64.956
+   * - south
+     - M5
+     - fb_data[0:27], fb_clk, fb_valid, fb_data[28:55], from west to east
+     - x = 68.508 to 84.924; fb_clk at 76.572
+   * - north
+     - M5
+     - core_rst_n, scan_clk, scan_mode, scan_en, scan_in[0:7],
+       scan_out[0:7], from west to east
+     - x = 139.068 to 150.012
+
+Supplies and the top's grid
+---------------------------
+
+The block's grid has rails on M1 and M2 and straps on M5, M6 and M7, and the
+supply pins are its M7 straps. VDD and VSS have 28 vertical straps each,
+0.544 um wide, every 5.4 um for each net (VSS centred at x = 3.080 + 5.4k um,
+VDD at x = 4.104 + 5.4k um), running from y = 1.071 to 228.969 um (run 08).
+The SRAMs' M4 supply pins are reached by M5 straps of a macro grid.
+
+The top brings M8 and M9. Its horizontal M8 straps must cross our M7 straps
+and drop V7 vias onto them, and those crossings are the block's power
+sources. Until the chip's grid is known we assume M8 straps every 21.6 um for
+each net, VDD at y = 6.48 + 21.6k um and VSS at y = 17.28 + 21.6k um in block
+coordinates, which gives 308 VDD and 280 VSS crossings (``make power-sources``
+writes them for sign-off from TOP_M8_PITCH_UM). If the top's pitch is wider,
+the block's IR figure below no longer holds, and the block must be judged
+again with the top's pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - IR drop, static, run 08
+     - VDD
+     - VSS
+   * - limit, from the crossings down (3% of 0.70 V)
+     - 21 mV
+     - 21 mV
+   * - measured at 80.0 mW (estimate)
+     - 0.44%
+     - 0.64% (4.45 mV)
+
+The power is that of the sustained workload on the final netlist. 53.7 mW of
+it is the SRAMs, which includes the specification's 4 mW for each 256x64 and
+6 mW for each 256x128 macro (34 mW) on top of their typical-only views, so
+the figure is an estimate. The top's own drop down to our M7 straps adds to
+ours, so the chip's budget must hold both.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 54
 
    * - Clock
      - Pin
      - Frequency
      - The top provides
    * - core_clk
-     - west
+     - west, M4
      - 1.0 GHz
-     - the clock from its tree. Our own tree is capped at 350 ps insertion delay
-       and 80 ps skew. The measured insertion delay is open.
+     - the clock from its tree. The combiner and reset budgets count from
+       the mean arrival at our registers, so the top balances its tree to the
+       combiner's flops against the insertion delays below.
    * - fb_clk
-     - south
+     - south, M5
      - 1.0 GHz
      - the clock forwarded by the observation ADC, routed with fb_data and
-       fb_valid so that they stay centered on it at our pins. It is
+       fb_valid so that they stay centred on it at our pins. It is
        mesochronous with core_clk, and no phase relation is needed.
    * - scan_clk
-     - north
+     - north, M5
      - 100 MHz
      - the tester clock, used only while scan_mode is 1
 
-The lane clocks dac_lclk[3:0] are outputs. The top routes each lane's 16 data
-bits and its clock as one matched group to the DAC. Our window of +-30 ps holds
-at our pins, and the mismatch of the top's route comes on top of it. The skew
-between lanes (80 ps) is absorbed by the DAC's FIFO.
+Both functional clocks pass a clock multiplexer that selects scan_clk in
+shift mode. The SRAM clock pins hang on the core_clk register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Insertion delay, run 08
+     - SS
+     - TT
+     - FF
+   * - core_clk, mean at the registers (sign-off)
+     - 223.8 ps
+     - 171.8 ps
+     - 145.2 ps
+   * - core_clk, latest and skew (own script, with OCV)
+     - 249.8 ps, 40.3 ps
+     -
+     - 166.7 ps, 34.6 ps
+   * - core_clk, earliest to latest rising (Liberty view)
+     - 201.1 to 255.4 ps
+     - 154.8 to 198.4 ps
+     - 127.8 to 170.3 ps
+   * - fb_clk, mean at the registers (sign-off)
+     - 120.9 ps
+     - 90.8 ps
+     - 74.5 ps
+   * - fb_clk, latest and skew (own script, with OCV)
+     - 123.7 ps, 5.6 ps
+     -
+     - 77.4 ps, 6.3 ps
+   * - fb_clk, earliest to latest rising (Liberty view)
+     - 111.0 to 125.1 ps
+     - 82.9 to 94.7 ps
+     - 67.7 to 78.4 ps
+   * - scan_clk in shift mode, mean (sign-off)
+     - 395.1 ps
+     - 306.7 ps
+     - 258.4 ps
+
+The view's figures include the SRAM clock pins and are nominal.
+
+Lane clocks
+~~~~~~~~~~~
+
+dac_lclk[3:0] are outputs. Each is core_clk inverted, taken from the same
+leaf of the core_clk tree as its lane's 16 output registers through a delay
+cell, the forwarding cell (held low when scan_mode is 1) and a port buffer.
+At our pins every edge of dacN_data lies within +-30 ps of the falling edge of
+dac_lclk[N], at SS and FF. The top routes each lane's 16 data bits and its
+clock as one matched group to the DAC, and its mismatch comes on top of our
+window. The skew between lanes, up to 80 ps, is absorbed by the DAC's FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Lane window, run 08
+     - SS
+     - FF
+   * - data minus lane clock, earliest to latest over all lanes (lane table,
+       without OCV)
+     - +3.4 to +10.8 ps
+     - +4.3 to +8.7 ps
+   * - lane to lane, lane clock arrival
+     - 5.0 ps (295.1 to 300.1 ps)
+     - 4.1 ps (183.5 to 187.6 ps)
+   * - sign-off with 5% OCV
+     - -3.2 ps setup slack on 20 of 105 pins (open)
+     - met
 
 Port budgets
 ------------
 
 The combiner and reset budgets count from the mean arrival of core_clk at our
-port registers, so the top balances its tree to the combiner's flops against
-our insertion delay. The feedback and lane budgets count from the clock at our
-pins. Every port is timed with a BUFx4 driver and a 5 fF load.
+port registers, the feedback and lane budgets from the clock at our pins.
+Every port is timed with a BUFx4 driver and a 5 fF load. The last column
+gives what the Liberty views of run 08 need at our pins, nominal and over
+the ports of each group. A negative setup lets the data arrive after the
+clock edge at our clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 40
+   :widths: 22 26 26 26
 
    * - Ports
      - Our budget
      - The top must
+     - Views, run 08, SS and FF
    * - cmb_in_data, cmb_in_valid, cmb_in_flag
      - 650 ps input delay
      - deliver the combiner's data within 650 ps of the core_clk edge
+     - setup -87.0 to -60.7 ps and -75.3 to -66.7 ps, hold 100.6 to 119.3 ps
+       and 83.9 to 98.8 ps
    * - cmb_st_data, cmb_st_valid
      - 650 ps output delay
-     - capture the status stream with 650 ps of the cycle left for its side
-   * - dac0_data to dac3_data, dac_lclk
-     - every data edge within +-30 ps of its lane clock's falling edge, at SS
-       and FF
-     - keep each lane matched to its clock from our pins to the DAC
+     - capture the status stream within the 650 ps of the cycle left to its
+       side
+     - clock-to-output 330.9 to 368.9 ps and 200.9 to 219.4 ps
    * - fb_data, fb_valid
      - valid from 300 ps before to 300 ps after the fb_clk rising edge at our
        pins
      - route fb_clk with its data so that this window holds at our pins
+     - setup -79.6 to -48.7 ps and -54.7 to -37.6 ps, hold 76.7 to 111.7 ps
+       and 50.5 to 74.7 ps
+   * - dac0_data to dac3_data, dac_lclk
+     - every data edge within +-30 ps of its lane clock's falling edge
+     - keep each lane matched to its clock from our pins to the DAC
+     - clock-to-output 306.2 to 314.0 ps and 192.4 to 198.4 ps; lane clocks
+       301.6 to 318.5 ps and 187.1 to 201.4 ps
    * - core_rst_n, scan_mode, scan_en, scan_in, scan_out
      - 500 ps input or output delay
      - meet the same budget from its side
+     - core_rst_n setup 105.0 to 111.1 ps and 49.8 to 60.0 ps
+
+The feedback window
+~~~~~~~~~~~~~~~~~~~
+
+fb_data and fb_valid must be valid from 300 ps before to 300 ps after the
+rising edge of fb_clk at our pins. The SS view needs them stable from 48.7 ps
+after the edge to 111.7 ps after it, and with the derates and uncertainty of
+sign-off at most 37.3 ps more setup and 15.7 ps more hold. That leaves at
+least 311 ps on the early side and 172 ps on the late side of the window at
+SS, and 303 ps and 212 ps at FF (run 08). Any delay that the top adds to
+fb_clk and not to the data moves the window at our pins by as much.
 
 Reset
 -----
 
-- core_rst_n is the only reset. It is synchronous to core_clk and active low,
-  and one cycle low is enough for the logic.
-- After power-up the datapath registers, which have no reset, carry unknown
-  values until zero pairs have filled the pipeline. Keep core_rst_n low for at
-  least 13 core_clk cycles, and keep the DAC from using the lanes until then.
-- fb_clk need not run during reset. The feedback domain is reset as soon as
-  fb_clk runs, and LINK_UP shows when the link is up.
+- core_rst_n is the only reset. It is synchronous to core_clk and active
+  low, sampled at the rising edge of core_clk, with the 500 ps budget above.
+  One cycle low is enough for the logic.
+- The datapath registers have no reset. From the first cycle c at whose edge
+  core_rst_n is low, the lanes carry the linear path alone from cycle c + 13,
+  which is zero for the pairs that enter during reset. After power-up the
+  DAC must not use the lanes before that cycle.
+- The first cycle with core_rst_n high accepts a word on the combiner stream.
+- The feedback domain is reset through a request from the core that is held
+  until fb_clk acknowledges it, so fb_clk need not run during reset. The
+  link comes up on its own once fb_clk runs, and LINK_UP shows it.
 - After reset the host waits for LINK_UP, measures the loop delay, and then
   writes PA_GAIN, DAMPING and LOOP_DELAY before the first trigger.
 
-Scan
-----
-
-- In functional operation the top holds scan_mode and scan_en at 0.
-- For shift, the top sets scan_mode and scan_en to 1 and runs scan_clk at up
-  to 100 MHz. Both clock trees then carry scan_clk, and the lane clocks are held
-  low, so the DAC must ignore the lanes during test.
-- There are eight chains, from scan_in[i] to scan_out[i]. Chains 0 to 6 hold
-  the core_clk registers and chain 7 the fb_clk registers. The chain lengths
-  are open until scan insertion.
-- Scan leaves every register in an arbitrary state, so the top applies
-  core_rst_n after a test before functional use.
-- The SRAMs have no BIST. They are tested through the capture and the
-  readback addresses over the status stream.
-
-Open figures
-------------
+Test modes and scan
+-------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 14 14 58
 
-   * - Figure
-     - Planned
-     - Measured
-   * - MEM_DEPTH and cell count
-     - MEM_DEPTH = 2, 55,100 cells at synthesis
-     - open
-   * - outline
-     - about 150 um by 226 um
-     - open
-   * - core_clk insertion delay and skew
-     - at most 350 ps and 80 ps
-     - open
-   * - fb_clk insertion delay
-     - about 100 ps
-     - open
-   * - per-lane skew at SS and FF
-     - within +-30 ps
-     - open
-   * - latency, combiner pins to DAC pins
-     - 13 cycles, at most 15
-     - open
-   * - SLVT share
-     - at most 32%
-     - open
-   * - power on the sustained workload
-     - SRAMs 34 mW, cells not estimated
-     - open
-   * - static IR drop per rail
-     - at most 3%
-     - open
-   * - assumed top M8 pitch
-     - set in the power grid script
-     - open, until the chip's grid is known
-   * - scan chain lengths
-     - balanced within 5%
-     - open
-   * - scan capture timing
-     - only shift is a timed mode
-     - not checked
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - both trees carry their functional clocks, the lane clocks run
+   * - shift
+     - 1
+     - 1
+     - both trees carry scan_clk at up to 100 MHz, every scan flip-flop takes
+       its scan input, every clock gate is open, and the lane clocks are held
+       low, so the DAC must ignore the lanes
+
+Scan capture is not a timed mode, and the top applies core_rst_n after a test
+before functional use. The SRAMs have no BIST, and they are tested through
+the capture and the readback addresses over the status stream.
+
+Chain i runs from scan_in[i] to scan_out[i]. Every flip-flop is an SDFH with
+only a QN output, so a chain of odd length inverts. In func mode the budgets
+of scan_in[7] and scan_out[7] count from fb_clk, the others' from core_clk.
+In shift mode they count from scan_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Scan chains, run 08
+     - Flip-flops
+     - Clock domain
+   * - 0, 1, 3, 5
+     - 1,098 each
+     - core_clk
+   * - 2, 4, 6
+     - 1,099 each
+     - core_clk
+   * - 7
+     - 522
+     - fb_clk
+   * - all
+     - 8,211, every flip-flop, flushed in the shift simulation of the routed
+       netlist in 1,355 cycles
+     -
+
+In the next run chain 7 holds the 522 fb_clk flip-flops followed by core_clk
+flip-flops, so that all eight chains hold about 1,026.
+
+Shift-mode hold is open at run 08 (-62.2 ps at FF on 59 endpoints from the
+feedback registers into core_clk registers), so shift at the top is not yet
+safe at FF.

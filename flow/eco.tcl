@@ -1,52 +1,114 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_shift.odb 6_0_routed.sdc
+
+# CELLS OF THE SHIFT-MODE SESSION
+set in [open $::env(RESULTS_DIR)/6_0_shift_cells.txt]
+set shift_cells [split [string trim [read $in]]]
+close $in
+set database [expr {[llength $shift_cells] ? "6_0_shift.odb" : "6_0_routed.odb"}]
+load_design $database 6_0_routed.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # EXTRACTED PARASITICS
-# Each corner reads the routed database's extraction on its own, as the final report does.
+# Nets that the shift-mode session changed keep their old extraction or none.
 foreach name [sta::scenes] {
     read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.spef
 }
-puts "ECO before"
+utl::info FLW 970 "ECO functional mode before repair, with [llength $shift_cells] shift-mode cells"
 source flow/stage_report.tcl
 
-# CELLS BEFORE
-# The hold buffers of the shift-mode pass count as new.
-set shift_added [dict create]
-set in [open $::env(RESULTS_DIR)/6_0_shift_added.txt]
-foreach name [split [string trim [read $in]] \n] {
-    dict set shift_added $name 1
-}
-close $in
-set before [dict create]
-set cell_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-        incr cell_count
+proc worst_slack {min_max} {
+    set worst 1e9
+    foreach name [sta::scenes] {
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] $min_max]])}]
     }
-    if {[dict exists $shift_added [$inst getName]]} continue
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    return $worst
 }
 
-# REPAIR
-# New buffers go where fill cells stood. Slew is repaired here too: 46 loads of one net
-# in u_basis0 read 356 ps against 320 at FF once the wires were extracted.
+# NOTHING TO REPAIR
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[llength $shift_cells] == 0 && $electrical == 0 &&
+    [worst_slack max] >= $setup_margin && [worst_slack min] >= $hold_margin} {
+    utl::info FLW 971 "ECO: nothing to repair, database unchanged"
+    file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+
+# SHIFT-MODE CELLS IN FUNCTIONAL MODE
+if {[llength $shift_cells]} {
+    set worst 1e9
+    foreach name $shift_cells {
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+    }
+    utl::info FLW 972 [format "ECO functional setup through the shift-mode cells: worst %.1f ps" $worst]
+}
+
+# PLACEMENT BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach name $shift_cells {
+    dict unset before $name
+}
+
+# GLOBAL ROUTES
+# A full global route routes only the nets without wires and leaves the others, guides
+# included, as they are. -end_incremental reroutes only the nets whose pins moved to
+# other gcells while the window was open, and joining pins again does not count. The
+# earlier ECO left 33 outputs of shift-mode hold buffers without wires for that reason:
+# the buffers were made in another session and kept their gcell in legalization, so no
+# guide was ever made for them, and the detailed router skips a net without guides. The
+# nets of the shift-mode cells therefore lose their wires ahead of the full global
+# route. Neither route counts the wired nets as usage, which the short ECO nets can bear.
 remove_fillers
+foreach name $shift_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+source $::env(FASTROUTE_TCL)
+set global_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-verbose"}]
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$global_args
+global_route -start_incremental
+
+# REPAIR
 repair_design_helper
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+utl::info FLW 973 "ECO functional mode after repair, new nets without parasitics"
+source flow/stage_report.tcl
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+        continue
+    }
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+}
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 detailed_placement
 foreach inst $locked {
@@ -54,73 +116,208 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ROUTES CLEARED
-# Once anything changed, every signal net loses its wires and the block is routed again,
-# globally and then in detail. Clearing only the changed cells' nets and their
-# neighbours' nets stopped the router twice on an untouched scan-enable pin with no
-# access point (DRT-1231), and incremental global routing left 33 nets of the shift-mode
-# pass without guides.
-set changed 0
+# NETS TO ROUTE
+# Every net on a new, resized or moved cell loses its wires.
+set nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
     }
-    incr changed
 }
-set rerouted 0
-if {$changed} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion_incremental.rpt
+
+# WIRES ACROSS ROUTING WINDOWS
+# The detailed router works in windows of 7 gcells, set off by 0, -2 and -5 gcells in its
+# first three passes. In each window it takes every pin that a net's wires there touch,
+# and it stops with DRT-1231 when none of that pin's access points lies in the window. A
+# long M2 pin (SE, SI and D of SDFHx1) can cross a window edge, and a wire read from the
+# database can touch it on the far side of the edge from its access point. That is what
+# stopped the router on an untouched scan-enable pin, here u_capture/feedback_cycle[2] SE
+# with its wire ending at the window edge (x = 67.830 um) and its access point 3 nm to the
+# right of it, far from every changed cell. Such nets lose their wires too, so that they
+# are routed again from their access points.
+proc placed_point {transform x y} {
+    set point [odb::new_Point $x $y]
+    $transform apply $point
+    set placed [list [$point x] [$point y]]
+    odb::delete_Point $point
+    return $placed
+}
+
+proc touches_across_edge {iterm wires origins width height} {
+    set transform [[$iterm getInst] getTransform]
+    set access {}
+    foreach point [$iterm getPrefAccessPoints] {
+        lappend access [placed_point $transform {*}[$point getPoint]]
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] eq "NULL"} continue
+            set layer [[$geometry getTechLayer] getName]
+            lassign [placed_point $transform [$geometry xMin] [$geometry yMin]] ax ay
+            lassign [placed_point $transform [$geometry xMax] [$geometry yMax]] bx by
+            foreach wire $wires {
+                lassign $wire wire_layer wx0 wy0 wx1 wy1
+                if {$wire_layer ne $layer} continue
+                set ox0 [expr {max($wx0, min($ax, $bx))}]
+                set ox1 [expr {min($wx1, max($ax, $bx))}]
+                set oy0 [expr {max($wy0, min($ay, $by))}]
+                set oy1 [expr {min($wy1, max($ay, $by))}]
+                if {$ox0 > $ox1 || $oy0 > $oy1} continue
+                foreach origin $origins {
+                    lassign $origin x0 y0
+                    set windows {}
+                    foreach {x y} [list $ox0 $oy0 $ox1 $oy1 $ox0 $oy1 $ox1 $oy0] {
+                        dict set windows [expr {($x - $x0) / $width}],[expr {($y - $y0) / $height}] 1
+                    }
+                    foreach point $access {
+                        lassign $point x y
+                        dict unset windows [expr {($x - $x0) / $width}],[expr {($y - $y0) / $height}]
+                    }
+                    if {[dict size $windows]} {
+                        return 1
+                    }
+                }
+            }
         }
     }
-    source $::env(FASTROUTE_TCL)
-    pin_access
-    set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
-    global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$grt_args
+    return 0
 }
-puts "ECO [expr {[llength [$block getInsts]] - $cell_count}] cells added, $changed cells changed, $rerouted nets rerouted"
 
-# ROUTING
-# With nothing changed, the routed wires stand as they are.
-if {$changed} {
-    set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route {*}$route_args
+proc window_edge_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set width [expr {7 * ([lindex $xs 1] - [lindex $xs 0])}]
+    set height [expr {7 * ([lindex $ys 1] - [lindex $ys 0])}]
+    set origins {}
+    foreach shift {0 -2 -5} {
+        lappend origins [list [expr {[lindex $xs 0] + $shift * $width / 7}] [expr {[lindex $ys 0] + $shift * $height / 7}]]
     }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[llength [$iterm getPrefAccessPoints]] == 0} continue
+            set box [$iterm getBBox]
+            foreach origin $origins {
+                lassign $origin x0 y0
+                if {([$box xMin] - $x0) / $width != ([$box xMax] - $x0) / $width ||
+                    ([$box yMin] - $y0) / $height != ([$box yMax] - $y0) / $height} {
+                    lappend pins $iterm
+                    break
+                }
+            }
+        }
+        if {[llength $pins] == 0} continue
+        set wires {}
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set segment [$shape cget -shape]
+                if {[$segment isVia]} continue
+                set box [$segment getBox]
+                lappend wires [list [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach iterm $pins {
+            if {[touches_across_edge $iterm $wires $origins $width $height]} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+set edge_nets [window_edge_nets]
+foreach net $edge_nets {
+    odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 977 "ECO: [llength $edge_nets] unchanged nets meet a pin across a routing window edge and are routed again"
+
+# Each net without wires must have a guide over every pin, or the detailed router
+# leaves it open without an error.
+proc pins_outside_guides {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    set outside 0
+    foreach pin $pins {
+        set covered 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            incr outside
+        }
+    }
+    return $outside
+}
+set open {}
+set count 0
+set routed_list [open $::env(REPORTS_DIR)/6_0_eco_nets.txt w]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    puts $routed_list [$net getName]
+    incr count
+    if {[pins_outside_guides $net]} {
+        lappend open [$net getName]
+    }
+}
+close $routed_list
+if {[llength $open]} {
+    utl::error FLW 974 "ECO: [llength $open] nets without a guide over every pin: [lrange $open 0 19]"
+}
+utl::info FLW 975 "ECO: $added cells added, $resized resized, $count nets to route"
+
+# DETAILED ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-if {![design_is_routed]} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            puts "ECO unrouted: [$net getName]"
-        }
-    }
-    error "ECO left nets unrouted"
-}
 
-# LANE WINDOW
-# With sign-off's OCV, lane data reached the pins up to 33 ps after their lane clock at
-# SS, against 30, with 11 ps of hold to spare. The lane clock port buffers move from
-# LVT to RVT, which delays each lane clock by about 7 ps. The two cells share one
-# layout apart from the threshold implant, so no wire changes.
-set lane_clock_buffer [[ord::get_db] findMaster $::env(ECO_LANE_CLOCK_BUFFER)]
-foreach lane {0 1 2 3} {
-    set inst [$block findInst lane_clock_buffer$lane]
-    if {$inst eq "NULL"} {
-        error "no lane_clock_buffer$lane"
+# OPEN NETS
+set open {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open [$net getName]
     }
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster $lane_clock_buffer
-    $inst setDoNotTouch $held
+}
+if {[llength $open] || ![design_is_routed]} {
+    utl::error FLW 976 "ECO left [llength $open] nets without wires: [lrange $open 0 19]"
 }
 
 # FILL
@@ -128,4 +325,3 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-

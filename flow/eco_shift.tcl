@@ -1,27 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_0_routed.odb 6_0_shift.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
 
 # EXTRACTED PARASITICS
 foreach name [sta::scenes] {
     read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.spef
 }
-puts "ECO shift mode before"
+utl::info FLW 860 "ECO shift mode before repair"
 source flow/stage_report.tcl
 
-# HOLD IN SHIFT MODE
-# Both trees run on scan_clk in the test modes, and the feedback tree (about 130 ps at
-# SS) is 170 ps earlier than the core tree, so every path from the feedback registers
-# into the core's registers is short at capture (-62 ps at FF). Hold buffers at those
-# endpoints cost the core's own FIFO read path 32 ps of setup in func mode, so the
-# feedback mux's scan_clk input gets a delay chain instead, which func mode never sees.
-# The chain grows one buffer at a time until the worst hold slack stops improving, and
-# the buffer that made it worse is taken out again. The first buffer makes the branch
-# faster (it sharpens the mux's input edge after the long scan_clk wire), so it always
-# stays. A later feedback tree shortens hold at the feedback input registers, whose
-# budget counts from the mean scan_clk arrival, so the two limit the chain, and hold
-# repair then takes what is left.
 proc worst_hold {} {
     set worst 1e9
     foreach name [sta::scenes] {
@@ -29,48 +20,95 @@ proc worst_hold {} {
     }
     return $worst
 }
+
+# The cells of this session go to the functional session as a list, and the routed
+# database is written again only when the list is not empty.
+set cells_file $::env(RESULTS_DIR)/6_0_shift_cells.txt
+set worst [worst_hold]
+if {$worst >= $margin} {
+    utl::info FLW 861 [format "ECO shift mode: worst hold %.1f ps, nothing to repair" $worst]
+    close [open $cells_file w]
+    exit
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set mux [$block findInst u_fb_clock_mux/u_cell]
-set mux_pin [$mux findITerm B1]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-lassign [$mux getLocation] mux_x mux_y
-set worst [worst_hold]
-puts [format "ECO shift mode: worst hold %.1f ps" $worst]
-for {set stage 0} {$stage < 12 && $worst < $::env(ECO_HOLD_MARGIN)} {incr stage} {
-    set buffer [odb::dbInst_create $block $delay_master scan_clk_fb_delay$stage]
-    set net [odb::dbNet_create $block scan_clk_fb_delay$stage]
-    [$buffer findITerm A] connect [$mux_pin getNet]
-    $mux_pin disconnect
-    $mux_pin connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $mux_x $mux_y
-    $buffer setPlacementStatus PLACED
-    set next [worst_hold]
-    puts [format "ECO shift mode: %d delay buffers, worst hold %.1f ps" [expr {$stage + 1}] $next]
-    if {$stage > 0 && $next < $worst + 1.0} {
-        set source [[$buffer findITerm A] getNet]
-        $mux_pin disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        $mux_pin connect $source
-        puts [format "ECO shift mode: %d delay buffers kept, worst hold %.1f ps" $stage [worst_hold]]
-        break
+
+# LAUNCH SIDE OF THE CROSSINGS
+# In shift mode both trees carry scan_clk, so the crossings between the feedback and
+# core registers are timed for hold. A hold buffer at the capture side also delays the
+# core's own paths into that register (the FIFO read pointer through the read mux into
+# fb_word cost 31.6 ps of functional setup), so each short crossing is delayed on the
+# launch register's output instead, on the branch that leads to the crossing. The
+# functional SDC holds these paths to a max delay of 800 ps, which leaves room.
+proc clock_tree {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set level 0} {$level < 64 && $iterm ne "NULL"} {incr level} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set up [$driver getInst]
+        if {[string match *_clock_mux/u_cell [$up getName]]} {
+            return [$up getName]
+        }
+        set iterm [$up findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$up findITerm CLK]
+        }
     }
-    set worst $next
+    return ""
 }
-global_connect
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-set added {}
+
+# insert_buffer warns on every branch with one load that -net is not needed.
+suppress_message RSZ 69
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set delay_cell $::env(ECO_HOLD_DELAY_CELL)
+set launch_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+    set branches [dict create]
+    foreach name [sta::scenes] {
+        foreach path [find_timing_paths -path_delay min -scenes $name -slack_max $margin \
+                          -group_path_count 100000 -endpoint_path_count 64] {
+            lassign [get_property $path points] launch load
+            set launch_pin [sta::sta_to_db_pin [get_property $launch pin]]
+            set capture_pin [sta::sta_to_db_pin [get_property $path endpoint]]
+            if {$launch_pin eq "NULL" || $capture_pin eq "NULL"} continue
+            set launch_tree [clock_tree [$launch_pin getInst]]
+            set capture_tree [clock_tree [$capture_pin getInst]]
+            if {$launch_tree eq "" || $capture_tree eq "" || $launch_tree eq $capture_tree} continue
+            dict set branches [get_property $launch pin] [get_property $load pin] 1
+        }
+    }
+    if {[dict size $branches] == 0} break
+    dict for {launch loads} $branches {
+        lassign [[[sta::sta_to_db_pin $launch] getInst] getLocation] x y
+        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $launch] \
+            -load_pins [dict keys $loads] -buffer_name eco_shift_hold \
+            -net_name eco_shift_hold_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr launch_buffers
+    }
+    utl::info FLW 862 [format "ECO shift mode: round %d, %d crossing branches delayed, worst hold %.1f ps" \
+        $round [dict size $branches] [worst_hold]]
+}
+
+# OTHER SHORT PATHS
+repair_timing -hold -hold_margin $margin -verbose
+
+# CHANGED CELLS
+set cells {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added [$inst getName]
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend cells $name
     }
 }
-puts "ECO shift mode: [llength $added] cells added"
-set out [open $::env(RESULTS_DIR)/6_0_shift_added.txt w]
-puts $out [join $added \n]
+utl::info FLW 863 [format "ECO shift mode: %d cells added or resized, %d of them on crossing branches" \
+    [llength $cells] $launch_buffers]
+utl::info FLW 864 "ECO shift mode after repair, new nets without parasitics"
+source flow/stage_report.tcl
+set out [open $cells_file w]
+puts $out [join $cells \n]
 close $out
 orfs_write_db $::env(RESULTS_DIR)/6_0_shift.odb

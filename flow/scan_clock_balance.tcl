@@ -52,7 +52,8 @@ proc add_scan_clock_delay {} {
     set block [ord::get_db_block]
     set index [llength $::scan_clock_delays]
     set buffer [odb::dbInst_create $block $::delay_master scan_clock_delay$index]
-    set net [odb::dbNet_create $block scan_clock_delay$index]
+    # A net named as its driver is read as the driver's pins in SPEF (STA-1652).
+    set net [odb::dbNet_create $block scan_clock_delay${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$::mux_pin getNet]
     $::mux_pin disconnect

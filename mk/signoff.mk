@@ -57,7 +57,8 @@ power-sources: $(FINAL_RESULTS)/6_final.gds
 
 # WHOLE SIGN-OFF
 # Everything is rebuilt from the committed files up to the GDS, then the sign-off
-# command and the project's own checks run on the same routed database. Each
+# command, the project's own checks, the hand-off views with their check and the
+# lane table run on the same routed database. Each
 # check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/kawarau_dpd
 # For example --record, to write the run's figures to runs/signoff.csv
@@ -70,6 +71,7 @@ signoff: $(FINAL_RESULTS)/6_final.gds power-sources
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(ECO_WORK) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) lane-table || status=1; \
 	exit $$status
 
 own-checks: $(FINAL_RESULTS)/6_final.gds
