@@ -89,17 +89,17 @@ set north_inputs [get_ports {core_rst_n scan_clk scan_mode scan_en}]
 set_input_delay {*}$core_outside -max 500 $north_inputs
 set_input_delay {*}$core_outside -min 0 $north_inputs
 
-# Chains 0 to 6 hold core_clk registers and chain 7 the fb_clk registers.
+# Chains 0 to 6 hold core_clk registers. Chain 7 starts with the fb_clk registers and
+# ends with core_clk ones, so scan_in[7] is timed against fb_clk and scan_out[7]
+# against core_clk.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 500 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 500 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$feedback_outside -max 500 [get_ports {scan_in[7]}]
 set_input_delay {*}$feedback_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$feedback_outside -max 500 [get_ports {scan_out[7]}]
-set_output_delay {*}$feedback_outside -min 0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
 # core_clk and fb_clk are mesochronous and timed as asynchronous. Every crossing
