@@ -88,3 +88,21 @@ noted; a dash means the stage did not produce the figure.
      - 0
      - 0
      - 34,529 core, 50.28% used
+   * - :doc:`09-outline-and-scan-clock`
+     - 0ae1dd3
+     - GDS at the 53% outline, sign-off before the ECO
+     - +14.7 (flow's extraction); lanes -0.4 (sign-off)
+     - 0
+     - -4.9 at FF on eight scan links (sign-off, func and shift)
+     - 0
+     - 0
+     - 32,722 core, 51.80% used
+   * - :doc:`10-closing`
+     - 9d161b8, 9e5ddfe
+     - fresh clone to GDS, ECO, whole sign-off
+     - +5.0 (sign-off, lanes at SS)
+     - 0
+     - +5.0, func and shift
+     - 0
+     - 0
+     - 32,722 core, 52.00% used

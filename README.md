@@ -4,42 +4,45 @@ Kawarau-DPD is the transmit digital predistorter of one channel of a 4T4R RF-sam
 
 ![Routed layout](runs/6_final.png)
 
-The routed database of run 08 before its ECO stage: the SRAM band on the north edge, the fabric in green, the basis generators in yellow and light green, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins, hold and repair buffers in white.
+The routed database of the closing run after its ECO stage (run 10): the SRAM band on the north edge, the fabric in green, the basis generators in yellow and light green, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins, hold and repair buffers in white.
 
 ## Status
 
-**The design is not signed off.** The first whole sign-off run (run 08, commit 1932992, on the routed database that `make final` builds) passed 26 of its checks and failed slack and electrical; its figures are recorded in runs/signoff.csv. The misses stand in `signoff/pending` with their figures. `make signoff` on the same database (commit 789c3fd) then gave **SIGNOFF OPEN**: 27 checks pass, record among them, slack and electrical are open, and every own check passes. The ECO stage meant to answer the slack and slew misses (`make eco`) does not finish yet; see Open below.
+**The design is not signed off**, because one own script misses. The sign-off command gives **SIGNOFF PASS** on the closing run's routed database (run 10): 27 checks pass in func and shift at SS, TT and FF, and lock, frozen, antenna, rebuilt, levels, faults and record are not applicable (lock only because that run's clone stood outside the project folder). Every own script passes on the same database except utilization, **52.00% against 53% within one point**, which stands in `signoff/pending`.
 
-The RTL is frozen at commit 743bd84. The outline follows from it: core 151.524 um x 227.880 um, die 153.684 um x 230.040 um, die_area_um2 35,353.5 (see the specification's section on the outline).
+The closing run (run 10) built everything from a fresh clone of commit 9d161b8 with an empty build/ and ran `make signoff SIGNOFF_ARGS=--record`: flow, ECO stage and sign-off. That first verdict was SIGNOFF FAIL on two entries of our own configuration, not the design: scan_out[7] was still timed against fb_clk after chain 7 was refilled with core_clk registers, and the lane window's pending row had nothing left under it. Commit 9e5ddfe corrects both, and the sign-off command ran again with --record on the same routed database, which gave the PASS above (runs/10-closing.rst). A single `make signoff` from a clean checkout of 9e5ddfe or later has not been run. The figures below come from that database.
+
+The RTL is frozen at commit 743bd84. The outline is 53% of the frozen RTL's placed area with its tree in run 08: core 147.798 um x 221.400 um, die 149.958 um x 223.560 um, die_area_um2 33,525, height over width 1.491 (the specification's outline section).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2 samples per cycle | 2.000 | 08, 1932992 |
-| Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins); 13 on every path of the routed netlist, 14 through the memory tap (own script) | 08, 1932992 |
-| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101; 8,225 at loop delay 511 (derived from the same schedule, not run) | 08, 1932992 |
-| Setup, func, SS/TT/FF (sign-off extraction, 5% OCV) | met | **-0.5 ps** at SS on one endpoint; met at TT and FF | 08, 1932992 |
-| Hold, func, SS/TT/FF | met | met (lane pins +11.2 ps at SS) | 08, 1932992 |
-| Hold, shift | met | **-62.2 ps** at FF, feedback-to-core paths | 08, 1932992 |
-| DAC lane window at the pins, sign-off | +-30 ps with OCV | **-3.2 ps** of setup slack at SS on 20 of 105 pins; met at TT and FF | 08, 1932992 |
-| DAC lane window, own table without OCV | +-30 ps at SS and FF | 10.8 ps at SS, 8.7 ps at FF; lane to lane 5.0 ps, 4.1 ps | 08, 1932992 |
-| core_clk insertion, skew (own script, sign-off SPEF) | 350 ps, 80 ps | 249.8 ps, 40.3 ps at SS; 166.7 ps, 34.6 ps at FF | 08, 1932992 |
-| fb_clk insertion, skew | 350 ps, 80 ps | 123.7 ps, 5.6 ps at SS; 77.4 ps, 6.3 ps at FF | 08, 1932992 |
-| Slew | 320 ps | **356 ps** at FF on 46 loads of one u_basis0 net | 08, 1932992 |
-| Static IR drop (estimate: SRAM power from Liberty and the specification's macro figures) | 3% per rail | 0.44% VDD, 0.64% VSS at 80.0 mW, sources at the assumed top M8 straps | 08, 1932992 |
-| DRC, LVS, routing, antenna | clean | DRC, LVS and routing pass; antenna N/A (the kit has no antenna rules) | 08, 1932992 |
-| SLVT share | at most 32% of cells | 23.86% | 08, 1932992 |
-| Utilization | 53% | 50.28% routed; 50.20% after the tree | 08, 1932992 |
-| Scan | 8 chains, every flip-flop | 8,211 of 8,211 flip-flops flushed on the routed netlist; chains 0 to 6 at 1,098 to 1,099, **chain 7 at 522** | 08, 1932992 |
-| Cells | about 50,000 placed | 68,194 synthesized, 74,487 routed at MEM_DEPTH 1 (10,188 um2) | 08, 1932992 |
-| Coverage | 90% lines and branches | pass (sign-off coverage check) | 08, 1932992 |
-| Mutants | 26 of 30, 14 of 20 | pass; the three survivors are proved equivalent (tests/mutants) | 08, 1932992 |
+| Throughput | 2 samples per cycle | 2.000 | 10, 9d161b8 |
+| Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins); 13 on every path of the routed netlist, 14 through the memory tap (own script) | 10, 9d161b8 |
+| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101; 8,225 at loop delay 511 (derived from the same schedule, not run) | 10, 9d161b8 |
+| Setup, func and shift, SS/TT/FF (sign-off extraction, 5% OCV) | met | +5.0 ps worst (SS, dac0_data[2]) | 10, 9d161b8 |
+| Hold, func and shift, SS/TT/FF | met | +5.0 ps worst | 10, 9d161b8 |
+| DAC lane window at the pins, sign-off | +-30 ps with OCV | setup/hold slack +5.0/+5.4 ps at SS, +12.1/+12.7 ps at FF | 10, 9d161b8 |
+| DAC lane window, own table without OCV | +-30 ps at SS and FF, lane to lane 80 ps | every edge within 3.4 ps of its lane clock at SS and 2.6 ps at FF; lane to lane 3.1 ps and 2.9 ps | 10, 9d161b8 |
+| core_clk insertion, skew (own script, sign-off SPEF) | 350 ps, 80 ps | 275.4 ps, 57.8 ps at SS; 187.5 ps, 53.2 ps at FF | 10, 9d161b8 |
+| fb_clk insertion, skew | 350 ps, 80 ps | 117.7 ps, 5.9 ps at SS; 73.8 ps, 5.8 ps at FF | 10, 9d161b8 |
+| scan_clk over both trees, shift mode | 80 ps skew | 57.8 ps at SS, 53.2 ps at FF; the feedback tree's mean arrival 444.4 ps against the core tree's 428.5 ps at SS (run 08: 133.7 ps and 99.6 ps of skew) | 10, 9d161b8 |
+| Slew, capacitance, fan-out | 320 ps, Liberty, 32 (SDC) | 281 ps, 16.0 fF, 32 worst; none over | 10, 9d161b8 |
+| Static IR drop (estimate: SRAM power from Liberty and the specification's macro figures) | 3% per rail | 0.73% VDD, 0.47% VSS at 79.4 mW, sources at the assumed top M8 straps | 10, 9d161b8 |
+| DRC, LVS, routing, antenna | clean | DRC (0 violations), LVS and routing pass; antenna N/A (the kit has no antenna rules) | 10, 9d161b8 |
+| SLVT share | at most 32% of cells | 25.44% | 10, 9d161b8 |
+| Utilization | 53% | **52.00% routed (51.999%), just outside 53% within one point** | 10, 9d161b8 |
+| Outline (die area, height over width) | 33,300 to 33,800 um2, 1.48 to 1.52 | 33,525 um2, 1.491 | 10, 9d161b8 |
+| Scan | 8 chains within 5%, every flip-flop | 8,211 of 8,211 flip-flops flushed on the final netlist in 1,283 shift cycles; chains of 1,026 or 1,027 flip-flops | 10, 9d161b8 |
+| Cells | about 50,000 placed | 68,194 synthesized at MEM_DEPTH 1, 9,852.7 um2 routed | 10, 9d161b8 |
+| Coverage | 90% lines and branches | 99.45% lines, 97.22% branches | 10, 9d161b8 |
+| Mutants | 85% all, 70% control | 29 of 30, 18 of 20; the survivors are proved equivalent (tests/mutants) | 10, 9d161b8 |
 
-Closed: the specification, model, RTL and testbench; coverage and mutants in CI; the floorplan, grid (run 07), scan chains and both clock trees; routing, fill and GDS; the whole sign-off run in func and shift at SS, TT and FF; the project's own checks on the routed database (all pass) and on bad inputs (`make own-check-faults`, each seen to fail); lock, design, bench, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and goals pass.
+Closed: the specification, model, RTL and testbench; coverage and mutants in CI; the outline at the specification's die area and aspect; the floorplan, grid, both clock trees and the scan clock balance between them; eight scan chains within 0.1% of each other; the lane window, centred at SS and FF with at least 5 ps of sign-off slack on both sides; setup, hold, slew, capacitance and fan-out in both modes at all three corners; routing, DRC, LVS, IR drop and the logic checks; the ECO stage, which repaired the closing run's last hold and slew misses and routed only the changed nets; the hand-off views (`make handoff`), their abstract check (within 0.05 ps of flat timing at SS, TT and FF) and the per-lane table (runs/lane_skew.csv, made by `make lane-table`).
 
-Open, each in `signoff/pending`:
+Open:
 
-- Setup at SS (-0.5 ps), the lane window at SS (-3.2 ps), shift-mode hold (-62.2 ps) and the slew miss. `make eco` is meant to repair them on the routed database (a delay chain on the feedback mux's scan_clk input and hold repair in shift mode, slew repair, RVT lane clock port buffers, a full detailed route), but it does not finish yet. Its tries: hold buffers at the feedback-to-core endpoints alone cost the core's FIFO read path 31.6 ps of setup; routing only the changed nets stopped with DRT-1231; the last try left 33 nets unrouted. `make signoff` therefore judges the flow's own final database, and the ECO database can be judged with `-D layout=build/flow-eco`.
-- Scan balance: chain 7 (fb_clk registers only) holds 522 flip-flops against about 1,098, so "balanced within 5%" and "chain 7 on fb_clk" cannot both hold.
+- Utilization is 52.00% (51.999%) against 53% within one point. The outline's area counted run 08's 7,545 scan link hold buffers, and the tree stage now leaves out about 5,000 of them. The specification's die area of at least 33,300 um2 allows at most 52.2%, so the outline limit and the 53% target cannot both be met with the present hold repair. It stands in `signoff/pending`.
+- Release 1.0 has not been made, and doc/integration.rst still quotes run 08's figures.
 
 The figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
@@ -75,4 +78,4 @@ It runs `signoff run signoff/kawarau_dpd.toml --only lock,design,bench,coverage,
 | signoff/ | sign-off configuration and the specification's limits |
 | runs/ | the run table, one record per run that decided something, layout pictures |
 
-Other make targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `cells`, `timing`, `check-floorplan`, `clock-checks`, `early`, `function`, `reset-xcheck`, `mutant-proofs`, `picture`, `power-sources`, `own-checks`, `own-check-faults`, and `signoff`, which rebuilds everything from a clean checkout to GDS and runs the sign-off command and the own checks. Build results go to `build/`.
+Other make targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `cells`, `timing`, `check-floorplan`, `clock-checks`, `early`, `function`, `reset-xcheck`, `mutant-proofs`, `picture`, `power-sources`, `own-checks`, `own-check-faults`, `handoff` (views in build/handoff), `abstract-check`, `abstract-check-faults`, `lane-table`, and `signoff`, which rebuilds everything from a clean checkout through the ECO stage and runs the sign-off command, the own checks, the hand-off views with their check and the lane table. Build results go to `build/`.
