@@ -28,7 +28,7 @@ CTS_INPUTS := flow/backend.mk flow/clock_tree.tcl flow/lane_cells.tcl flow/post_
 GRT_INPUTS := flow/backend.mk flow/pre_global_route.tcl flow/stage_report.tcl
 ROUTE_INPUTS := flow/backend.mk
 FINAL_INPUTS := flow/backend.mk flow/final_timing.tcl flow/stage_report.tcl
-ECO_INPUTS := flow/backend.mk flow/eco_shift.tcl flow/eco.tcl constraints/shift.sdc flow/final_timing.tcl flow/stage_report.tcl
+ECO_INPUTS := flow/backend.mk flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl constraints/shift.sdc flow/final_timing.tcl flow/stage_report.tcl
 
 .PHONY: synth floorplan place cts grt route final eco cells early check-floorplan timing \
 	clock-checks clean-flow FORCE
@@ -115,8 +115,9 @@ $(RESULTS)/6_final.gds: $(HASHES)/final $(RESULTS)/5_route.odb
 # ECO
 # The last misses of the routed database are repaired in a work folder of its own, from
 # the routed database and its extraction: hold in shift mode in one session, then slew,
-# hold and setup in func mode in a second, which routes only the changed nets. With
-# nothing to repair the routed database and the flow's final views are copied unchanged.
+# hold and setup in func mode in a second, and detailed routing of the changed nets in a
+# third. With nothing to repair the routed database and the flow's final views are
+# copied unchanged.
 ECO_WORK ?= $(WORK)-eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/kawarau_dpd/base
 ECO_HOLD_MARGIN := 8
@@ -138,6 +139,7 @@ $(ECO_RESULTS)/6_final.gds: $(HASHES)/eco $(RESULTS)/6_final.gds
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) run RUN_SCRIPT=flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	$(ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_FLOW) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	if cmp -s $(ECO_RESULTS)/6_0_routed.odb $(ECO_RESULTS)/6_1_fill.odb; then \
 		cp $(addprefix $(RESULTS)/6_final.,odb def v spef gds) $(ECO_RESULTS)/; \

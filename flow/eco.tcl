@@ -17,7 +17,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 foreach name [sta::scenes] {
     read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.spef
 }
-utl::info FLW 970 "ECO functional mode before repair, with [llength $shift_cells] shift-mode cells"
+utl::info FLW 870 "ECO functional mode before repair, with [llength $shift_cells] shift-mode cells"
 source flow/stage_report.tcl
 
 proc worst_slack {min_max} {
@@ -32,7 +32,7 @@ proc worst_slack {min_max} {
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {[llength $shift_cells] == 0 && $electrical == 0 &&
     [worst_slack max] >= $setup_margin && [worst_slack min] >= $hold_margin} {
-    utl::info FLW 971 "ECO: nothing to repair, database unchanged"
+    utl::info FLW 871 "ECO: nothing to repair, database unchanged"
     file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
@@ -46,16 +46,34 @@ if {[llength $shift_cells]} {
             set worst [expr {min($worst, [get_property $pin slack_max])}]
         }
     }
-    utl::info FLW 972 [format "ECO functional setup through the shift-mode cells: worst %.1f ps" $worst]
+    utl::info FLW 872 [format "ECO functional setup through the shift-mode cells: worst %.1f ps" $worst]
 }
 
-# PLACEMENT BEFORE
+# CELLS AND NETS BEFORE
+# New buffers go where fill cells stood.
+remove_fillers
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 foreach name $shift_cells {
     dict unset before $name
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connections [$net getName] [net_pins $net]
+    }
 }
 
 # GLOBAL ROUTES
@@ -67,7 +85,6 @@ foreach name $shift_cells {
 # guide was ever made for them, and the detailed router skips a net without guides. The
 # nets of the shift-mode cells therefore lose their wires ahead of the full global
 # route. Neither route counts the wired nets as usage, which the short ECO nets can bear.
-remove_fillers
 foreach name $shift_cells {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
@@ -84,24 +101,45 @@ global_route -start_incremental
 repair_design_helper
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
-utl::info FLW 973 "ECO functional mode after repair, new nets without parasitics"
+utl::info FLW 873 "ECO functional mode after repair, new nets without parasitics"
 source flow/stage_report.tcl
 
-# LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
+# CHANGES
+# Buffer removal and pin swapping change nets without adding or resizing a cell, so the
+# nets are compared pin by pin as well.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr added
-        continue
-    }
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
-        continue
     }
+}
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+set nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set nets $name $net
+    }
+}
+if {[llength $shift_cells] == 0 && $added + $resized + $removed == 0 && [dict size $nets] == 0} {
+    utl::info FLW 878 "ECO: the repairs changed nothing, database unchanged"
+    file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -117,8 +155,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE
-# Every net on a new, resized or moved cell loses its wires.
-set nets [dict create]
+# Every changed net, and every net on a new, resized or moved cell, loses its wires.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
@@ -137,15 +174,16 @@ dict for {name net} $nets {
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion_incremental.rpt
 
 # WIRES ACROSS ROUTING WINDOWS
-# The detailed router works in windows of 7 gcells, set off by 0, -2 and -5 gcells in its
-# first three passes. In each window it takes every pin that a net's wires there touch,
-# and it stops with DRT-1231 when none of that pin's access points lies in the window. A
-# long M2 pin (SE, SI and D of SDFHx1) can cross a window edge, and a wire read from the
-# database can touch it on the far side of the edge from its access point. That is what
-# stopped the router on an untouched scan-enable pin, here u_capture/feedback_cycle[2] SE
-# with its wire ending at the window edge (x = 67.830 um) and its access point 3 nm to the
-# right of it, far from every changed cell. Such nets lose their wires too, so that they
-# are routed again from their access points.
+# The detailed router works in windows of 7 gcells. In each window it takes every pin
+# that a net's wires there touch, and it stops with DRT-1231 when none of that pin's
+# access points lies in the window. A long M2 pin (SE, SI and D of SDFHx1) can cross a
+# window edge, and a wire read from the database can touch it on the far side of the
+# edge from its access point. That stopped the router on an untouched scan-enable pin,
+# u_capture/feedback_cycle[2] SE, whose wire ends at the window edge (x = 67.830 um) with
+# the access point 3 nm to the right of it, far from every changed cell. Such nets lose
+# their wires too and are routed again from their access points. The check takes the
+# first pass's windows, which start at the gcell grid's origin, and the same windows
+# shifted by -2 and -5 gcells, which later passes may use.
 proc placed_point {transform x y} {
     set point [odb::new_Point $x $y]
     $transform apply $point
@@ -248,7 +286,7 @@ set edge_nets [window_edge_nets]
 foreach net $edge_nets {
     odb::dbWire_destroy [$net getWire]
 }
-utl::info FLW 977 "ECO: [llength $edge_nets] unchanged nets meet a pin across a routing window edge and are routed again"
+utl::info FLW 877 "ECO: [llength $edge_nets] unchanged nets meet a pin across a routing window edge and are routed again"
 
 # Each net without wires must have a guide over every pin, or the detailed router
 # leaves it open without an error.
@@ -295,33 +333,10 @@ foreach net [$block getNets] {
 }
 close $routed_list
 if {[llength $open]} {
-    utl::error FLW 974 "ECO: [llength $open] nets without a guide over every pin: [lrange $open 0 19]"
+    utl::error FLW 874 "ECO: [llength $open] nets without a guide over every pin: [lrange $open 0 19]"
 }
-utl::info FLW 975 "ECO: $added cells added, $resized resized, $count nets to route"
+utl::info FLW 875 "ECO: $added cells added, $resized resized, $removed removed, $count nets to route"
 
-# DETAILED ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# OPEN NETS
-set open {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend open [$net getName]
-    }
-}
-if {[llength $open] || ![design_is_routed]} {
-    utl::error FLW 976 "ECO left [llength $open] nets without wires: [lrange $open 0 19]"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The detailed router runs in a session of its own, without the timing libraries and
+# the parasitics, to keep its peak memory down.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
