@@ -46,6 +46,10 @@ own-check-faults:
 	expect clock_skew '^FAIL clock_skew: .*fb_clk skew [0-9.]+ ps, limit 80.* at SS$$' '^FIGURE fb_clk_skew_ss_ps ' \
 		env SKEW_DATABASE=$(FAULT_WORK)/clock_branch_delay.odb SKEW_CORNER=SS $(OPENROAD_FAULT) scripts/clock_skew.tcl; \
 	\
+	build clock_skew_shift damage scan_clock_bypass scan_clock_bypass.tcl && \
+	expect clock_skew_shift '^FAIL clock_skew: .*scan_clk skew over both trees [0-9.]+ ps, limit 80.* at SS$$' '^FIGURE scan_clk_skew_ss_ps ' \
+		env SKEW_MODE=shift SKEW_DATABASE=$(FAULT_WORK)/scan_clock_bypass.odb SKEW_CORNER=SS $(OPENROAD_FAULT) scripts/clock_skew.tcl; \
+	\
 	build lane_skew damage lane_data_delay lane_data_delay.tcl && \
 	expect lane_skew '^FAIL lane_skew: .*lane 1 data from .* at SS$$' '^FIGURE lane_window_ss_ps ' \
 		env LANE_DATABASE=$(FAULT_WORK)/lane_data_delay.odb LANE_CORNER=SS LANE_TABLE=$(FAULT_WORK)/lane_skew_ss.csv \
