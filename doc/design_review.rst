@@ -137,8 +137,10 @@ Findings
        off track.
      - low
      - The floorplan takes the row count nearest to 3:2 that keeps the band on
-       the tracks, fewer rows on a tie: 820 rows, a core of 147.798 x
-       221.400 um and a die of 33,525 um² at a height over width of 1.491.
+       the tracks: 820 rows, a core of 147.798 x 221.400 um and a die of
+       33,525 um² at a height over width of 1.491 in run 10. The outline from
+       run 10's area, with a 1.89 um margin, takes more rows on a tie (817
+       rows) to keep the die's height over width near 3:2.
      - floorplan check in CI (macros flush and inside the core) and the
        sign-off goals die_area_um2 and die_aspect_ratio
    * - R13

@@ -494,13 +494,22 @@ The RTL is frozen at commit 743bd84, the last change being the packed
 accumulator ring that the rtl check called for. A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The outline is fixed from the first placement and routing of the frozen RTL
-(run 08), whose cells, taps and macros with the clock tree took 17,361 um². At
-53% this gives a core of 32,757 um², which ``flow/outline.mk`` holds as the
-frozen placed area. The floorplan takes the width of a 3:2 core of that area on
-the site grid, and the row count nearest to 3:2 that keeps the north edge, and
-with it the SRAM pins, on an M4 track (4 mod 8 rows). The core margin is
-1.08 um on every side.
+The outline is fixed from a placement and routing of the frozen RTL with its
+clock tree and hold repair. The first one (run 08) took 17,361 um² of cells,
+taps and macros. Run 10, whose tree stage repairs scan link hold at 5 ps
+instead of 20 ps, left out about 5,000 of run 08's hold buffers and took
+17,015 um², which ``flow/outline.mk`` holds as the frozen placed area. At 53%
+this gives a core of 32,104 um². The floorplan takes the width of a 3:2 core of
+that area on the site grid, and the row count nearest to 3:2 that keeps the
+north edge, and with it the SRAM pins, on an M4 track, more rows on a tie.
+
+The specification's limits hold the die area between 33,300 and 33,800 um² and
+the height over width between 1.48 and 1.52. These were set around run 08's
+area with a core margin of 1.08 um, which around the smaller core would give a
+die of about 32,900 um². The core margin is therefore 1.89 um on every side
+(35 sites, 7 rows), which puts the die inside both limits. With this margin the
+north edge lies on an M4 track for 1 mod 8 rows, and 817 rows (812.7 at 3:2)
+are taken.
 
 .. list-table::
    :header-rows: 1
@@ -508,21 +517,23 @@ with it the SRAM pins, on an M4 track (4 mod 8 rows). The core margin is
    * - Figure
      - Value
    * - core
-     - 147.798 um x 221.400 um (2,737 sites, 820 rows)
+     - 146.286 um x 220.590 um (2,709 sites, 817 rows)
+   * - core area
+     - 32,269 um², of which the frozen placed area fills 52.7%
    * - die width
-     - 149.958 um
+     - 150.066 um
    * - die height
-     - 223.560 um
+     - 224.370 um
    * - die_area_um2
-     - 33,524.6
+     - 33,670.3
    * - die height over width
-     - 1.491
+     - 1.495
 
-The specification's limits hold the die area between 33,300 and 33,800 um² and
-the height over width between 1.48 and 1.52. The 1.15 growth factor of the
-formula above overestimated the growth (measured 1.065), so run 08's core of
-151.524 um x 227.880 um was used to 50.3% only. Our utilization check holds the
-routed database to 53% within one point on each side.
+The 1.15 growth factor of the formula above overestimated the growth (measured
+1.065), so run 08's core of 151.524 um x 227.880 um was used to 50.3% only, and
+run 10's core of 147.798 um x 221.400 um, sized from run 08's area, to 52.0%.
+Our utilization check holds the routed database to 53% within one point on each
+side.
 
 Macro band
 ~~~~~~~~~~
@@ -532,8 +543,8 @@ Macro band
   14 um: 5 x 16.72 + 3 x 14 = 83.6 + 42 = 125.6 um.
 - Height: 2 x 42 um for a stacked 256x64 pair and 84 um for a 256x128, so the
   band is 84 um deep.
-- In the 147.8 um core, 147.8 - 125.6 = 22.2 um of the width stays free for
-  cells and the north pins east of cap_fb, and 221.4 - 84.6 = 136.8 um of the
+- In the 146.3 um core, 146.3 - 125.6 = 20.7 um of the width stays free for
+  cells and the north pins east of cap_fb, and 220.6 - 84.6 = 136.0 um of the
   height stays below the band for the datapath.
 
 Combiner budgets

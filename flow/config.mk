@@ -36,7 +36,6 @@ export TARGET_UTILIZATION = 0.53
 export ASPECT_RATIO = 1.5
 export PLACED_GROWTH = 1.15
 include flow/outline.mk
-export CORE_MARGIN_UM = 1.08
 export CHANNEL_UM = 14
 export STACK_GAP_UM = 0.54
 export MACRO_ROWS_HALO_X = 2

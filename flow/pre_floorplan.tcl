@@ -64,11 +64,11 @@ set width [expr {round($width / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN_UM)
 
 # The north edge must lie on an M4 track, so that the pins of the SRAMs flush with it do
-# too. The nearest row count that does so is taken, fewer rows on a tie, since rounding
-# up alone took the die over the outline's area.
+# too. The nearest row count that does so is taken, more rows on a tie, because the
+# margin takes the die's height over width below the core's.
 set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
 set nominal [expr {round($ratio * $width / $row_height)}]
-foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
     set rows [expr {$nominal + $step}]
     if {round(($margin + $rows * $row_height) * $micron) % $m4_pitch == 0} break
 }
