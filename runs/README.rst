@@ -106,3 +106,12 @@ noted; a dash means the stage did not produce the figure.
      - 0
      - 0
      - 32,722 core, 52.00% used
+   * - :doc:`11-clean-signoff`
+     - 846a997
+     - fresh clone to GDS, ECO, whole sign-off, own checks and hand-off in one make run: SIGNOFF PASS
+     - +5.6 (sign-off, lanes at SS)
+     - 0
+     - +2.3, shift at FF
+     - 0
+     - 0
+     - 32,269 core, 52.68% used
