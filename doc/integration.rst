@@ -8,23 +8,30 @@ observation ADC's feedback link to its south, and it takes reset and scan from
 the north. These notes say what the top receives with the block and what it
 must provide. The ports and their behaviour are specified in :doc:`interface`.
 
-Every figure below names the run it comes from. The current ones are from
-run 08 (commit f2f98e6), recorded in the run record "First whole sign-off
-run", and the hand-off views were written from that run's routed database.
-The block is not signed off: run 08 gave SIGNOFF OPEN, with setup at SS, the
-lane window at SS, shift-mode hold and one slew limit open. The outline and
-the scan chains change in the next run, so their figures are kept in tables
-of their own. Figures that rest on the SRAMs' typical-only views are
-estimates.
+Every figure below names the run it comes from. They are from run 11
+(commit 846a997), recorded in the run record "Run 11: closing run from a
+clean checkout". That run built the block from a clean checkout through the
+ECO stage, and the sign-off command gave SIGNOFF PASS on its routed database.
+Our own checks passed on the same database, and the hand-off views, their
+abstract check and the lane table were made from it. The block is signed off
+at the specification's targets.
+
+Some limits remain, and the top must allow for them:
+
+- The Liberty views are of func mode only and nominal, without OCV.
+- VDD and VSS are plain pins in the Liberty views, not pg_pin groups.
+- The SRAMs have typical-only views, so figures that rest on them are
+  estimates.
+- The IR drop figure rests on an assumed M8 strap pitch of the top
+  (21.6 um).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/handoff/ from the routed database
-that sign-off judges. HANDOFF_RESULTS names that database's results folder.
-It is the flow's own by default, and it is set to the ECO stage's folder once
-that database is the judged one (on the command line, or before mk/handoff.mk
-is read). ``make abstract-check`` holds the LEF and Liberty views to the
+that sign-off judges. HANDOFF_RESULTS names that database's results folder,
+which is the ECO stage's (build/flow-eco) by default and can be set on the
+command line. ``make abstract-check`` holds the LEF and Liberty views to the
 database, and ``make lane-table`` writes the per-lane skew table. At most two
 openroad sessions of two threads run at once. Nothing under build/ is kept in
 the repository.
@@ -91,8 +98,8 @@ GDS and netlists
 LEF
 ~~~
 
-- Read it after the technology LEF. The macro is 153.684 um by 230.040 um
-  (run 08) with its origin at the lower left. SYMMETRY X Y allows mirrored
+- Read it after the technology LEF. The macro is 150.066 um by 224.370 um
+  (run 11) with its origin at the lower left. SYMMETRY X Y allows mirrored
   copies.
 - Signal pins are 0.024 um by 0.192 um rectangles that touch the die edge, on
   M4 (west and east, horizontal) or M5 (north and south, vertical).
@@ -125,14 +132,17 @@ Liberty
       create_generated_clock -name dac_lclk0 -source [get_pins u_dpd0/core_clk] \
           -divide_by 1 -invert [get_pins {u_dpd0/dac_lclk[0]}]
 
-  In OpenSTA with one instance and the SS view of run 08, dac_lclk[0] so made
-  falls 301.8 ps after core_clk at the block's pin, and dac0_data[0] follows
-  6.5 ps later. write_timing_model gave these pins two edge arcs with a
-  meaningless delay for the transition that the inverting path never makes,
-  and the hand-off keeps their real halves only.
-- VDD and VSS appear as plain pins without arcs, as write_timing_model
-  writes them. scan_clk, scan_mode and scan_en have no arcs, because the view
-  is of func mode.
+  In OpenSTA with one instance, the SS view of run 11 and 5 fF on each
+  output, dac_lclk[0] so made falls 322.9 ps after core_clk at the block's
+  pin, and dac0_data[0] changes 3.0 ps before it. write_timing_model gave
+  these pins two edge arcs with a meaningless delay for the transition that
+  the inverting path never makes, and the hand-off keeps their real halves
+  only.
+- VDD and VSS appear as plain input pins without arcs, as
+  write_timing_model writes them, and not as pg_pin groups. scan_clk,
+  scan_mode and scan_en have no arcs, because the view is of func mode.
+- The cell's area attribute (16,714.9 um² in the views of run 11) is not the
+  die's area, so the block's area at the top must be taken from the LEF.
 - The values are nominal at the corner: the views carry no OCV derate and no
   clock uncertainty, and each output has one clock-to-output, the late one.
   Flat timing of the block with the SDC's 5% derates and uncertainty needs
@@ -143,42 +153,51 @@ Liberty
   involve them, such as the insertion delays to their clock pins, are
   estimates.
 
-What flat timing of run 08 adds to the views, from ``make abstract-check``
+What flat timing of run 11 adds to the views, from ``make abstract-check``
 (largest over each group of ports):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports, run 08
+   * - Ports, run 11
      - SS
      - TT
      - FF
    * - combiner inputs, setup and hold with derates and uncertainty
-     - +47.0 ps, +25.6 ps
-     - +42.5 ps, +20.9 ps
-     - +40.1 ps, +18.4 ps
-   * - feedback inputs, setup and hold with derates and uncertainty
-     - +37.3 ps, +15.7 ps
-     - +35.4 ps, +13.7 ps
-     - +34.4 ps, +12.6 ps
+     - +52.8 ps, +31.1 ps
+     - +46.2 ps, +24.4 ps
+     - +42.7 ps, +20.9 ps
+   * - feedback inputs, as above
+     - +47.3 ps, +25.6 ps
+     - +41.8 ps, +20.0 ps
+     - +38.9 ps, +17.1 ps
+   * - reset and scan inputs, as above
+     - +56.0 ps, +30.8 ps
+     - +49.8 ps, +25.7 ps
+     - +46.4 ps, +22.9 ps
    * - combiner outputs, clock-to-output later and earlier with derates
-     - +18.4 ps, -35.7 ps
-     - +13.6 ps, -25.8 ps
-     - +11.0 ps, -20.8 ps
+     - +18.8 ps, -36.0 ps
+     - +13.9 ps, -25.6 ps
+     - +11.2 ps, -20.4 ps
    * - lane outputs, as above
-     - +15.7 ps, -32.6 ps
-     - +11.9 ps, -23.7 ps
-     - +9.9 ps, -19.5 ps
+     - +16.3 ps, -32.6 ps
+     - +12.3 ps, -23.6 ps
+     - +10.3 ps, -19.5 ps
    * - lane clocks, as above
-     - +15.9 ps, -38.1 ps
-     - +12.1 ps, -28.7 ps
-     - +10.1 ps, -24.0 ps
+     - +17.0 ps, -38.8 ps
+     - +13.0 ps, -29.5 ps
+     - +10.9 ps, -24.7 ps
+   * - scan outputs, as above
+     - +29.0 ps, -55.1 ps
+     - +21.6 ps, -39.8 ps
+     - +17.6 ps, -32.2 ps
 
 Even without derates the earliest clock-to-output lies before the view's:
-by up to 19.9 ps (combiner), 17.9 ps (lanes) and 23.4 ps (lane clocks) at SS,
-and 11.1 ps, 10.2 ps and 14.7 ps at FF, because the early analysis sees
-smaller load capacitances. Hold at the top must allow for this.
+by up to 19.5 ps (combiner), 17.2 ps (lanes), 23.0 ps (lane clocks) and
+27.7 ps (scan outputs) at SS, and 10.3 ps, 9.7 ps, 14.6 ps and 15.3 ps at FF,
+because the early analysis sees smaller load capacitances. Hold at the top
+must allow for this.
 
 SPEF
 ~~~~
@@ -187,7 +206,7 @@ The parasitics are extracted from the routed database by the kit's rules
 (rcx_patterns.rules, model 0, coupling kept above 0.1 fF) with the via
 resistances that the database holds from the platform's setRC.tcl. These are
 the rules of the sign-off extraction, whose SS, TT and FF files are one
-extraction too. On run 08 the result equals the flow's own SPEF apart from
+extraction too. On run 11 the result equals the flow's own SPEF apart from
 its date, and the sign-off SPEF apart from the hierarchy separator. Net names
 are those of kawarau_dpd.v, with the hierarchy separator escaped. For flat
 timing at the top, read each copy's SPEF with ``read_spef -path`` and the
@@ -210,10 +229,13 @@ Per-lane skew table
 
 ``make lane-table`` runs scripts/lane_skew.tcl at SS and FF on the judged
 database with the hand-off's parasitics and writes runs/lane_skew.csv. Its
-first line names the generator, the database, the run and the checkout. Each
-row gives, for one lane and corner, the earliest and latest data edge minus
-the lane clock's falling edge at the pins, midway between early and late
-timing, and the lane clock's arrival after the core_clk edge.
+first line names the generator, the database (with the run, when HANDOFF_RUN
+gives one), the parasitics and the checkout. After make signoff the
+checkout always shows local changes, because the run itself writes
+signoff/power_sources.toml, runs/signoff.csv (with --record) and the table.
+Each row gives, for one lane and corner, the earliest and latest data edge
+minus the lane clock's falling edge at the pins, midway between early and
+late timing, and the lane clock's arrival after the core_clk edge.
 
 Abstract check
 ~~~~~~~~~~~~~~
@@ -228,12 +250,13 @@ every input, clock-to-output at every output at the SDC's 5 fF, the lane
 clock arcs and the insertion delays. The tolerance is 2 ps. A missing file,
 section, pin or arc, or a line that the check cannot parse, fails it.
 
-On run 08 the check passed: 248 LEF pins agreed with the database, and at
-each corner 754 Liberty values lay within 0.09 ps of flat timing.
-``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check on a
-LEF with dac2_data[7] moved 0.576 um along its edge, a LEF without fb_data[3],
-and an SS view whose rising setup at fb_data[10] is 20 ps larger, and each
-gave the check's failing verdict.
+On run 11 the check passed: 248 LEF pins agreed with the database, and at
+each corner 754 Liberty values lay within 0.13 ps of flat timing (0.12 ps at
+TT). ``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check
+on a LEF with dac2_data[7] moved 0.576 um along its edge, a LEF without
+fb_data[3], and an SS view whose rising setup at fb_data[10] is 20 ps larger.
+It is not part of make signoff and was not run on the views of run 11. On
+those of run 08 each bad input gave the check's failing verdict.
 
 Physical
 --------
@@ -243,28 +266,31 @@ Physical
    :widths: 40 30 30
 
    * - Outline
-     - Run 08
-     - Next run
+     - Run 11
+     - The specification's limit
    * - die
-     - 153.684 um x 230.040 um, 35,353.5 um²
-     - 33,300 to 33,800 um², the specification's limits
-   * - core (margin 1.08 um on every side)
-     - 151.524 um x 227.880 um
-     - open
+     - 150.066 um x 224.370 um, 33,670.3 um²
+     - 33,300 to 33,800 um²
+   * - die height over width
+     - 1.495
+     - 1.48 to 1.52
+   * - core (margin 1.89 um on every side)
+     - 146.286 um x 220.590 um
+     -
    * - utilization of the core
-     - 50.28%
-     - open
+     - 52.68%
+     - 53%, within one point
 
 The long edges face east and west. The seven SRAMs form a band along the north
 edge, and the north pins sit east of it. Signals and clocks are routed on M2
-to M7. M8 and M9 are left free for the top, which may route over the block
-there.
+to M7, and run 11 has no signal wire on M1, M8 or M9. M8 and M9 are left free
+for the top, which may route over the block there.
 
 Pin map
 ~~~~~~~
 
 Positions are pin centres along the edge, in um from the die's lower left
-corner, for run 08's outline. Pins stand 0.288 um apart (0.576 um on the
+corner, for run 11's outline. Pins stand 0.288 um apart (0.576 um on the
 north edge), and buses are in order from the first position given.
 
 .. list-table::
@@ -273,66 +299,66 @@ north edge), and buses are in order from the first position given.
 
    * - Edge
      - Layer
-     - Pins, run 08
+     - Pins, run 11
      - Position
    * - west
      - M4
      - cmb_st_valid, cmb_st_data[31:0], core_clk, cmb_in_flag,
        cmb_in_valid, cmb_in_data[63:0], from north to south
-     - y = 87.420 down to 58.908; core_clk at 77.916
+     - y = 84.588 down to 56.076; core_clk at 75.084
    * - east
      - M4
      - for each lane N from 0 (north) to 3: dacN_data[15:8], dac_lclk[N],
        dacN_data[7:0], then a gap of three tracks
-     - y = 84.540 down to 62.652; dac_lclk[0] to [3] at 82.236, 76.476,
-       70.716 and 64.956
+     - y = 81.708 down to 59.820; dac_lclk[0] to [3] at 79.404, 73.644,
+       67.884 and 62.124
    * - south
      - M5
      - fb_data[0:27], fb_clk, fb_valid, fb_data[28:55], from west to east
-     - x = 68.508 to 84.924; fb_clk at 76.572
+     - x = 66.684 to 83.100; fb_clk at 74.748
    * - north
      - M5
      - core_rst_n, scan_clk, scan_mode, scan_en, scan_in[0:7],
        scan_out[0:7], from west to east
-     - x = 139.068 to 150.012
+     - x = 134.652 to 145.596
 
 Supplies and the top's grid
 ---------------------------
 
 The block's grid has rails on M1 and M2 and straps on M5, M6 and M7, and the
-supply pins are its M7 straps. VDD and VSS have 28 vertical straps each,
-0.544 um wide, every 5.4 um for each net (VSS centred at x = 3.080 + 5.4k um,
-VDD at x = 4.104 + 5.4k um), running from y = 1.071 to 228.969 um (run 08).
+supply pins are its M7 straps. VDD and VSS have 27 vertical straps each,
+0.544 um wide, every 5.4 um for each net (VSS centred at x = 3.890 + 5.4k um,
+VDD at x = 4.914 + 5.4k um), running from y = 1.881 to 222.489 um (run 11).
 The SRAMs' M4 supply pins are reached by M5 straps of a macro grid.
 
 The top brings M8 and M9. Its horizontal M8 straps must cross our M7 straps
 and drop V7 vias onto them, and those crossings are the block's power
 sources. Until the chip's grid is known we assume M8 straps every 21.6 um for
-each net, VDD at y = 6.48 + 21.6k um and VSS at y = 17.28 + 21.6k um in block
-coordinates, which gives 308 VDD and 280 VSS crossings (``make power-sources``
-writes them for sign-off from TOP_M8_PITCH_UM). If the top's pitch is wider,
-the block's IR figure below no longer holds, and the block must be judged
-again with the top's pitch.
+each net, VDD at y = 7.29 + 21.6k um and VSS at y = 18.09 + 21.6k um in block
+coordinates, which gives 270 VDD and 270 VSS crossings on run 11's outline
+(``make power-sources`` writes them for sign-off from TOP_M8_PITCH_UM). If
+the top's pitch is wider, the block's IR figure below no longer holds, and
+the block must be judged again with the top's pitch.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - IR drop, static, run 08
+   * - IR drop, static, run 11
      - VDD
      - VSS
    * - limit, from the crossings down (3% of 0.70 V)
      - 21 mV
      - 21 mV
-   * - measured at 80.0 mW (estimate)
-     - 0.44%
-     - 0.64% (4.45 mV)
+   * - measured at 79.3 mW (estimate)
+     - 0.69% (4.84 mV)
+     - 0.45% (3.15 mV)
 
-The power is that of the sustained workload on the final netlist. 53.7 mW of
-it is the SRAMs, which includes the specification's 4 mW for each 256x64 and
-6 mW for each 256x128 macro (34 mW) on top of their typical-only views, so
-the figure is an estimate. The top's own drop down to our M7 straps adds to
-ours, so the chip's budget must hold both.
+The power is that of the sustained workload on the final netlist at TT.
+53.7 mW of it is the SRAMs, which includes the specification's 4 mW for each
+256x64 and 6 mW for each 256x128 macro (34 mW) on top of their typical-only
+views, so the figure is an estimate. The top's own drop down to our M7 straps
+adds to ours, so the chip's budget must hold both.
 
 Clocks
 ------
@@ -369,40 +395,46 @@ shift mode. The SRAM clock pins hang on the core_clk register tree.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Insertion delay, run 08
+   * - Insertion delay, run 11
      - SS
      - TT
      - FF
    * - core_clk, mean at the registers (sign-off)
-     - 223.8 ps
-     - 171.8 ps
-     - 145.2 ps
-   * - core_clk, latest and skew (own script, with OCV)
-     - 249.8 ps, 40.3 ps
+     - 234.1 ps
+     - 179.3 ps
+     - 151.3 ps
+   * - core_clk, latest and skew (own script)
+     - 251.0 ps, 34.7 ps
      -
-     - 166.7 ps, 34.6 ps
+     - 168.3 ps, 34.9 ps
    * - core_clk, earliest to latest rising (Liberty view)
-     - 201.1 to 255.4 ps
-     - 154.8 to 198.4 ps
-     - 127.8 to 170.3 ps
+     - 207.4 to 255.0 ps
+     - 155.9 to 198.9 ps
+     - 128.7 to 171.1 ps
    * - fb_clk, mean at the registers (sign-off)
-     - 120.9 ps
-     - 90.8 ps
-     - 74.5 ps
-   * - fb_clk, latest and skew (own script, with OCV)
-     - 123.7 ps, 5.6 ps
+     - 117.3 ps
+     - 88.0 ps
+     - 72.3 ps
+   * - fb_clk, latest and skew (own script)
+     - 121.7 ps, 8.2 ps
      -
-     - 77.4 ps, 6.3 ps
+     - 76.8 ps, 8.1 ps
    * - fb_clk, earliest to latest rising (Liberty view)
-     - 111.0 to 125.1 ps
-     - 82.9 to 94.7 ps
-     - 67.7 to 78.4 ps
+     - 105.6 to 123.3 ps
+     - 79.0 to 93.7 ps
+     - 64.8 to 78.0 ps
    * - scan_clk in shift mode, mean (sign-off)
-     - 395.1 ps
-     - 306.7 ps
-     - 258.4 ps
+     - 414.4 ps
+     - 322.9 ps
+     - 272.4 ps
+   * - scan_clk in shift mode, latest and skew over both trees (own script)
+     - 439.9 ps, 44.7 ps
+     -
+     - 289.1 ps, 34.9 ps
 
-The view's figures include the SRAM clock pins and are nominal.
+The view's figures are nominal. The own script takes each arrival midway
+between early and late timing with the SDC's derates. Both include the SRAM
+clock pins.
 
 Lane clocks
 ~~~~~~~~~~~
@@ -419,19 +451,19 @@ window. The skew between lanes, up to 80 ps, is absorbed by the DAC's FIFO.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Lane window, run 08
+   * - Lane window, run 11
      - SS
      - FF
    * - data minus lane clock, earliest to latest over all lanes (lane table,
        without OCV)
-     - +3.4 to +10.8 ps
-     - +4.3 to +8.7 ps
+     - -3.6 to +2.3 ps
+     - -3.2 to +1.5 ps
    * - lane to lane, lane clock arrival
-     - 5.0 ps (295.1 to 300.1 ps)
-     - 4.1 ps (183.5 to 187.6 ps)
-   * - sign-off with 5% OCV
-     - -3.2 ps setup slack on 20 of 105 pins (open)
-     - met
+     - 3.1 ps (316.5 to 319.7 ps)
+     - 4.8 ps (198.4 to 203.2 ps)
+   * - sign-off with 5% OCV, worst setup and hold slack at the lane pins
+     - +5.6 ps (dac2_data[14]), +4.7 ps (dac2_data[15])
+     - +13.1 ps (dac1_data[14]), +11.4 ps (dac2_data[11])
 
 Port budgets
 ------------
@@ -439,7 +471,7 @@ Port budgets
 The combiner and reset budgets count from the mean arrival of core_clk at our
 port registers, the feedback and lane budgets from the clock at our pins.
 Every port is timed with a BUFx4 driver and a 5 fF load. The last column
-gives what the Liberty views of run 08 need at our pins, nominal and over
+gives what the Liberty views of run 11 need at our pins, nominal and over
 the ports of each group. A negative setup lets the data arrive after the
 clock edge at our clock pin.
 
@@ -450,42 +482,42 @@ clock edge at our clock pin.
    * - Ports
      - Our budget
      - The top must
-     - Views, run 08, SS and FF
+     - Views, run 11, SS and FF
    * - cmb_in_data, cmb_in_valid, cmb_in_flag
      - 650 ps input delay
      - deliver the combiner's data within 650 ps of the core_clk edge
-     - setup -87.0 to -60.7 ps and -75.3 to -66.7 ps, hold 100.6 to 119.3 ps
-       and 83.9 to 98.8 ps
+     - setup -91.3 to +27.1 ps and -79.9 to -31.4 ps, hold 14.8 to 122.2 ps
+       and 56.2 to 103.6 ps
    * - cmb_st_data, cmb_st_valid
      - 650 ps output delay
      - capture the status stream within the 650 ps of the cycle left to its
        side
-     - clock-to-output 330.9 to 368.9 ps and 200.9 to 219.4 ps
+     - clock-to-output 347.5 to 376.8 ps and 211.5 to 224.1 ps
    * - fb_data, fb_valid
      - valid from 300 ps before to 300 ps after the fb_clk rising edge at our
        pins
      - route fb_clk with its data so that this window holds at our pins
-     - setup -79.6 to -48.7 ps and -54.7 to -37.6 ps, hold 76.7 to 111.7 ps
-       and 50.5 to 74.7 ps
+     - setup +17.7 to +141.3 ps and -5.0 to +44.3 ps, hold -102.2 to +9.2 ps
+       and -22.1 to +20.4 ps
    * - dac0_data to dac3_data, dac_lclk
      - every data edge within +-30 ps of its lane clock's falling edge
      - keep each lane matched to its clock from our pins to the DAC
-     - clock-to-output 306.2 to 314.0 ps and 192.4 to 198.4 ps; lane clocks
-       301.6 to 318.5 ps and 187.1 to 201.4 ps
+     - clock-to-output 319.0 to 327.1 ps and 199.4 to 206.4 ps; lane clocks
+       322.5 to 340.2 ps and 201.7 to 217.8 ps
    * - core_rst_n, scan_mode, scan_en, scan_in, scan_out
      - 500 ps input or output delay
      - meet the same budget from its side
-     - core_rst_n setup 105.0 to 111.1 ps and 49.8 to 60.0 ps
+     - core_rst_n setup 85.5 to 91.4 ps and 29.0 to 38.6 ps
 
 The feedback window
 ~~~~~~~~~~~~~~~~~~~
 
 fb_data and fb_valid must be valid from 300 ps before to 300 ps after the
-rising edge of fb_clk at our pins. The SS view needs them stable from 48.7 ps
-after the edge to 111.7 ps after it, and with the derates and uncertainty of
-sign-off at most 37.3 ps more setup and 15.7 ps more hold. That leaves at
-least 311 ps on the early side and 172 ps on the late side of the window at
-SS, and 303 ps and 212 ps at FF (run 08). Any delay that the top adds to
+rising edge of fb_clk at our pins. The SS view of run 11 needs them stable
+from 141.3 ps before the edge to 9.2 ps after it, and with the derates and
+uncertainty of sign-off at most 47.3 ps more setup and 25.6 ps more hold.
+That leaves at least 111 ps on the early side and 265 ps on the late side of
+the window at SS, and 216 ps and 262 ps at FF. Any delay that the top adds to
 fb_clk and not to the data moves the window at our pins by as much.
 
 Reset
@@ -532,34 +564,32 @@ before functional use. The SRAMs have no BIST, and they are tested through
 the capture and the readback addresses over the status stream.
 
 Chain i runs from scan_in[i] to scan_out[i]. Every flip-flop is an SDFH with
-only a QN output, so a chain of odd length inverts. In func mode the budgets
-of scan_in[7] and scan_out[7] count from fb_clk, the others' from core_clk.
-In shift mode they count from scan_clk.
+only a QN output, so a chain of odd length inverts (chains 3, 6 and 7 in
+run 11). In func mode the budget of scan_in[7] counts from fb_clk, because
+chain 7 starts with the fb_clk flip-flops, and those of every other scan port
+from core_clk. In shift mode they count from scan_clk.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Scan chains, run 08
+   * - Scan chains, run 11
      - Flip-flops
      - Clock domain
-   * - 0, 1, 3, 5
-     - 1,098 each
+   * - 0, 1, 2, 4, 5
+     - 1,026 each
      - core_clk
-   * - 2, 4, 6
-     - 1,099 each
+   * - 3, 6
+     - 1,027 each
      - core_clk
    * - 7
-     - 522
-     - fb_clk
+     - 1,027, the 522 fb_clk flip-flops first and then 505 core_clk
+       flip-flops
+     - fb_clk, then core_clk
    * - all
      - 8,211, every flip-flop, flushed in the shift simulation of the routed
-       netlist in 1,355 cycles
+       netlist in 1,283 cycles
      -
 
-In the next run chain 7 holds the 522 fb_clk flip-flops followed by core_clk
-flip-flops, so that all eight chains hold about 1,026.
-
-Shift-mode hold is open at run 08 (-62.2 ps at FF on 59 endpoints from the
-feedback registers into core_clk registers), so shift at the top is not yet
-safe at FF.
+In run 11 shift mode meets setup and hold at SS, TT and FF. The smallest hold
+slack is +2.3 ps at FF, from fb_data[10] to its capture register.
