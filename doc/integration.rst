@@ -255,8 +255,8 @@ each corner 754 Liberty values lay within 0.13 ps of flat timing (0.12 ps at
 TT). ``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check
 on a LEF with dac2_data[7] moved 0.576 um along its edge, a LEF without
 fb_data[3], and an SS view whose rising setup at fb_data[10] is 20 ps larger.
-It is not part of make signoff and was not run on the views of run 11. On
-those of run 08 each bad input gave the check's failing verdict.
+It is not part of make signoff. On the views of run 11 each bad input gave
+the check's failing verdict (PASS abstract-check-faults).
 
 Physical
 --------

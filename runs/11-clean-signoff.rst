@@ -90,7 +90,21 @@ The own checks that followed in the same make run:
     table written to runs/lane_skew.csv
 
 ``make own-check-faults`` on the run's tree database gave each of its eight bad
-inputs a failing verdict (PASS own-check-faults).
+inputs a failing verdict (PASS own-check-faults), and ``make
+abstract-check-faults`` on the run's views each of its three.
+
+Release
+-------
+
+After the make run, ``signoff run signoff/kawarau_dpd.toml --release`` ran on
+the same routed database in the same clone, with runs/signoff.csv as the run
+had written it:
+
+::
+
+    SIGNOFF PASS kawarau_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is commit 846a997.
 
 Figures
 -------
