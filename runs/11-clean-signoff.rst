@@ -113,50 +113,69 @@ Figures
    :header-rows: 1
 
    * - Figure
+     - Run 08
      - Run 10 (9d161b8)
      - Run 11 (846a997)
    * - verdict
+     - OPEN (slack and electrical pending)
      - FAIL in the make run, PASS on a second sign-off run
      - PASS in the make run
    * - setup, worst (sign-off)
+     - -0.5 ps, SS
      - +5.0 ps, SS, dac0_data[2]
      - +5.6 ps, SS, dac2_data[14]
    * - hold, worst
+     - -62.2 ps, shift FF
      - +5.0 ps
      - +2.3 ps, shift FF, fb_data[10]
    * - lane window, setup/hold at SS
+     - -3.2/+11.2 ps
      - +5.0/+5.4 ps
      - +5.6/+4.7 ps
    * - lane window, setup/hold at FF
+     - +6.1/+18.8 ps
      - +12.1/+12.7 ps
      - +13.1/+11.4 ps
-   * - slew, capacitance, fan-out
-     - 281 ps, 16.0 fF, 32
-     - 289 ps, 16.0 fF, 32
+   * - slew, fan-out
+     - 356 ps, 98
+     - 281 ps, 32
+     - 289 ps, 32
    * - core_clk insertion, skew, SS (own)
+     - 249.8 ps, 40.3 ps
      - 275.4 ps, 57.8 ps
      - 251.0 ps, 34.7 ps
    * - fb_clk insertion, skew, SS (own)
+     - 123.7 ps, 5.6 ps
      - 117.7 ps, 5.9 ps
      - 121.7 ps, 8.2 ps
    * - scan_clk skew over both trees, SS/FF
+     - 133.7/99.6 ps
      - 57.8/53.2 ps
      - 44.7/34.9 ps
-   * - lane table, window and lane to lane, SS/FF
-     - 3.4/2.6 ps, 3.1/2.9 ps
-     - 3.6/3.2 ps, 3.1/4.8 ps
+   * - lane table, window and lane to lane, SS
+     - 10.8 ps, 5.0 ps
+     - 3.4 ps, 3.1 ps
+     - 3.6 ps, 3.1 ps
    * - IR drop VDD/VSS, power
+     - 0.44%/0.64%, 79.96 mW
      - 0.73%/0.47%, 79.36 mW
      - 0.69%/0.45%, 79.34 mW
    * - cell area, utilization
+     - 10,188 um², 50.28%
      - 9,852.7 um², 52.00%
      - 9,838.4 um², 52.68%
-   * - die area, height over width
-     - 33,524.6 um², 1.491
-     - 33,670.3 um², 1.495
+   * - die area
+     - 35,353.5 um²
+     - 33,524.6 um²
+     - 33,670.3 um²
    * - SLVT share
+     - 23.86%
      - 25.44%
      - 25.49%
+   * - scan shift
+     - 1,355 cycles
+     - 1,283 cycles
+     - 1,283 cycles
 
 The power, IR drop and every path that touches an SRAM rest on the SRAMs'
 typical-only views and are estimates.
