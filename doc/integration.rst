@@ -141,8 +141,11 @@ Liberty
 - VDD and VSS appear as plain input pins without arcs, as
   write_timing_model writes them, and not as pg_pin groups. scan_clk,
   scan_mode and scan_en have no arcs, because the view is of func mode.
-- The cell's area attribute (16,714.9 um² in the views of run 11) is not the
-  die's area, so the block's area at the top must be taken from the LEF.
+- write_timing_model gives the cell the area of its standard cells and
+  macros (16,714.9 um² on run 11). The hand-off replaces it with the die's
+  area (33,670.3 um²), which the abstract check holds to the database. The
+  views of release 1.0 were written before this change and carry the cells'
+  area, so with them the block's area must be taken from the LEF.
 - The values are nominal at the corner: the views carry no OCV derate and no
   clock uncertainty, and each output has one clock-to-output, the late one.
   Flat timing of the block with the SDC's 5% derates and uncertainty needs

@@ -337,6 +337,7 @@ proc liberty_arcs {path corner} {
         error "[file tail $path] has no cell kawarau_dpd"
     }
     set cell [lindex $cells 0]
+    set ::liberty_area [lindex [numbers [attribute $cell area]] 0]
     set pins [children $cell pin]
     foreach bus [children $cell bus] {
         lappend pins {*}[children $bus pin]
@@ -599,6 +600,15 @@ proc widen {gaps_name gap value pin} {
 proc check_liberty {path arcs corner faults_name} {
     upvar 1 $faults_name faults
     required_arcs $arcs faults
+
+    # The top takes the block's area from the view, which must be the die's.
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_area [expr {double([$die dx]) * [$die dy] / $micron / $micron}]
+    if {abs($::liberty_area - $die_area) > 0.01} {
+        lappend faults [format "area %.3f um2 in the Liberty, die %.3f um2" $::liberty_area $die_area]
+    }
 
     # The timer must read the view as it stands.
     read_liberty $path

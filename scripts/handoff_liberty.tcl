@@ -115,12 +115,13 @@ proc lane_clock_pin {lines first last} {
         [list "$indent  \}" [lindex $lines $last]]]
 }
 
-proc join_lane_clock_arcs {model} {
+proc join_lane_clock_arcs {model die_area} {
     set input [open $model]
     set lines [split [read $input] \n]
     close $input
     set output {}
     set rewritten 0
+    set areas 0
     set index 0
     while {$index < [llength $lines]} {
         set line [lindex $lines $index]
@@ -131,6 +132,11 @@ proc join_lane_clock_arcs {model} {
             set index [expr {$end + 1}]
             continue
         }
+        # write_timing_model gives the cells' area, and the top needs the die's.
+        if {[regexp {^(\s*)area\s*:} $line -> indent]} {
+            set line [format "%sarea : %.3f;" $indent $die_area]
+            incr areas
+        }
         # write_timing_model leaves the semicolon off the area attribute
         if {[regexp {^\s*\w+\s*:\s*[^;\{\}]*[^;\{\}\s]\s*$} $line]} {
             set line "[string trimright $line];"
@@ -140,6 +146,9 @@ proc join_lane_clock_arcs {model} {
     }
     if {$rewritten != 4} {
         error "$rewritten lane clock pins in the model, not 4"
+    }
+    if {$areas != 1} {
+        error "$areas area attributes in the model, not 1"
     }
     return $output
 }
@@ -153,7 +162,11 @@ proc write_model {} {
 
     set model $work/model_$corner.lib
     write_timing_model -library_name kawarau_dpd_$corner -cell_name kawarau_dpd $model
-    set lines [join_lane_clock_arcs $model]
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_area [expr {double([$die dx]) * [$die dy] / $micron / $micron}]
+    set lines [join_lane_clock_arcs $model $die_area]
     set output [open $liberty.partial w]
     puts -nonewline $output [join $lines \n]
     close $output

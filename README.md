@@ -57,7 +57,7 @@ Open, and known weaknesses:
 - Lane hold at SS is +4.7 ps, just under the 5 ps on each side of the window that the closure aimed for; the window is met.
 - The Liberty views are func-only and nominal (no OCV derates or uncertainty), and VDD and VSS are not pg_pin groups. doc/integration.rst gives the margins that flat timing adds.
 - The top's M8 strap pitch (21.6 um), and with it the IR drop sources, is assumed until the chip grid is known.
-- The Liberty views give the block an area of 16,714.9 um2 (the cells), not the die's 33,670.3 um2: take the area from the LEF.
+- The Liberty views of release 1.0 give the block an area of 16,714.9 um2 (its cells and macros), not the die's 33,670.3 um2, so with them the area must be taken from the LEF. Since release 1.0 the hand-off writes the die's area and the abstract check holds it. This was built and checked on run 11's database, and the check failed on release 1.0's SS view.
 - Two or three buffers, the first a hold buffer (hold10888 at fb_data[10], for example), stand in front of each fb_data register. With them the feedback window's early-side margin at SS is 111 ps, against 311 ps in run 08. The window is met, and doc/integration.rst gives the figures. Which repair pass put them there was not traced.
 - The lane table's header says "with local changes", because `make signoff` writes signoff/power_sources.toml and runs/signoff.csv before the table.
 
