@@ -58,7 +58,7 @@ Open, and known weaknesses:
 - The Liberty views are func-only and nominal (no OCV derates or uncertainty), and VDD and VSS are not pg_pin groups. doc/integration.rst gives the margins that flat timing adds.
 - The top's M8 strap pitch (21.6 um), and with it the IR drop sources, is assumed until the chip grid is known.
 - The Liberty views of release 1.0 give the block an area of 16,714.9 um2 (its cells and macros), not the die's 33,670.3 um2, so with them the area must be taken from the LEF. Since release 1.0 the hand-off writes the die's area and the abstract check holds it. This was built and checked on run 11's database, and the check failed on release 1.0's SS view.
-- Two or three buffers, the first a hold buffer (hold10888 at fb_data[10], for example), stand in front of each fb_data register. With them the feedback window's early-side margin at SS is 111 ps, against 311 ps in run 08. The window is met, and doc/integration.rst gives the figures. Which repair pass put them there was not traced.
+- Two or three buffers, the first a hold buffer (hold10888 at fb_data[10], for example), stand in front of each fb_data register. With them the feedback window's early-side margin at SS is 111 ps, against 311 ps in run 08. The window is met, and doc/integration.rst gives the figures. The first buffer came from the tree stage's hold repair (it is in 4_1_cts and not in 3_place) and the second, on some bits, from the ECO stage. The paths that asked for them were not read.
 - The lane table's header says "with local changes", because `make signoff` writes signoff/power_sources.toml and runs/signoff.csv before the table.
 
 The figures that rest on the SRAMs' typical-only Liberty view are estimates: power, IR drop and every path that touches an SRAM.
