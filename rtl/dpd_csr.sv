@@ -5,6 +5,7 @@ module dpd_csr #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
+    input  logic                         scan_en,
     input  logic                         cfg_valid,
     input  logic [63:0]                  cfg_word,
     input  logic                         busy,
@@ -29,6 +30,7 @@ module dpd_csr #(
     output logic [31:0]                  cmb_st_data,
     output logic                         cmb_st_valid,
     output logic [64*(MEM_DEPTH+1)-1:0] coef_active,
+    output logic                         coef_active_enable,
     output logic                         trigger,
     output logic [8:0]                   loop_delay,
     output logic [15:0]                  pa_gain,
@@ -134,13 +136,40 @@ module dpd_csr #(
   assign bad_now = (cfg_valid & ~is_write & ~is_read & ~is_trigger & ~is_swap)
       | ((is_write | is_read) & ~mapped) | (is_write & mapped & ~writable);
 
+  // GATE ENABLES
+  // The gated registers below load only in reset, on a configuration word or
+  // on a coefficient write of the adaptation, and keep their own load
+  // conditions. The gates open on every configuration word, with no decode of
+  // the word, because a gate's clock arrives ahead of the clock of the input
+  // register that launches its enable.
+  logic command_enable;
+  logic shadow_enable;
+
+  assign command_enable = ~rst_n | cfg_valid;
+  assign shadow_enable = command_enable | coef_we;
+
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clk) begin
+  logic control_clk;
+  logic setting_clk;
+
+  dpd_clock_gate u_control_gate (
+      .clk        (clk),
+      .enable     (command_enable),
+      .test_enable(scan_en),
+      .gclk       (control_clk)
+  );
+
+  dpd_clock_gate u_setting_gate (
+      .clk        (clk),
+      .enable     (command_enable),
+      .test_enable(scan_en),
+      .gclk       (setting_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       fb_reset   <= 1'b0;
       loop_delay <= '0;
-      pa_gain    <= 16'h4000;
-      damping    <= 16'h0100;
     end else if (write_accepted) begin
       if (hit_control) begin
         fb_reset <= write_data[0];
@@ -148,6 +177,14 @@ module dpd_csr #(
       if (hit_loop_delay) begin
         loop_delay <= write_data[8:0];
       end
+    end
+  end
+
+  always_ff @(posedge setting_clk) begin
+    if (!rst_n) begin
+      pa_gain <= 16'h4000;
+      damping <= 16'h0100;
+    end else if (write_accepted) begin
       if (hit_pa_gain) begin
         pa_gain <= write_data[15:0];
       end
@@ -160,33 +197,58 @@ module dpd_csr #(
   // COEFFICIENT BANKS
   // The two banks are kept as an active and a shadow register, and a swap
   // exchanges their contents, so coef_active needs no multiplexer.
-  logic [31:0] shadow_bank[COEFFICIENTS];
-  logic [31:0] active_bank[COEFFICIENTS];
-  logic        active_bank_index;
+  logic [COEFFICIENTS-1:0][31:0] shadow_bank;
+  logic [COEFFICIENTS-1:0][31:0] active_bank;
+  logic                          active_bank_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < COEFFICIENTS; k++) begin
-        shadow_bank[k] <= '0;
-        active_bank[k] <= '0;
-      end
       active_bank_index <= 1'b0;
     end else if (swap_accepted) begin
-      for (int k = 0; k < COEFFICIENTS; k++) begin
-        shadow_bank[k] <= active_bank[k];
-        active_bank[k] <= shadow_bank[k];
-      end
       active_bank_index <= ~active_bank_index;
-    end else begin
-      for (int k = 0; k < COEFFICIENTS; k++) begin
-        if (coef_we && (coef_index == 3'(k))) begin
-          shadow_bank[k] <= coef_data;
-        end else if (write_accepted && hit_shadow && (coefficient_slot == 4'(k))) begin
-          shadow_bank[k] <= write_data;
-        end
+    end
+  end
+
+  for (genvar k = 0; k < COEFFICIENTS; k++) begin : g_bank
+    logic shadow_clk;
+    logic active_clk;
+
+    dpd_clock_gate u_shadow_gate (
+        .clk        (clk),
+        .enable     (shadow_enable),
+        .test_enable(scan_en),
+        .gclk       (shadow_clk)
+    );
+
+    dpd_clock_gate u_active_gate (
+        .clk        (clk),
+        .enable     (command_enable),
+        .test_enable(scan_en),
+        .gclk       (active_clk)
+    );
+
+    always_ff @(posedge shadow_clk) begin
+      if (!rst_n) begin
+        shadow_bank[k] <= '0;
+      end else if (swap_accepted) begin
+        shadow_bank[k] <= active_bank[k];
+      end else if (coef_we && (coef_index == 3'(k))) begin
+        shadow_bank[k] <= coef_data;
+      end else if (write_accepted && hit_shadow && (coefficient_slot == 4'(k))) begin
+        shadow_bank[k] <= write_data;
+      end
+    end
+
+    always_ff @(posedge active_clk) begin
+      if (!rst_n) begin
+        active_bank[k] <= '0;
+      end else if (swap_accepted) begin
+        active_bank[k] <= shadow_bank[k];
       end
     end
   end
+
+  assign coef_active_enable = command_enable;
 
   always_comb begin
     for (int k = 0; k < COEFFICIENTS; k++) begin

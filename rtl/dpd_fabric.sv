@@ -4,6 +4,8 @@ module dpd_fabric #(
     parameter int DIST_WIDTH = 12
 ) (
     input  logic                          clk,
+    input  logic                          scan_en,
+    input  logic                          coef_active_enable,
     input  logic [31:0]                   x0,
     input  logic [31:0]                   x1,
     input  logic [2*DIST_WIDTH-1:0]       b3_0,
@@ -197,10 +199,38 @@ module dpd_fabric #(
 
   // The whole bank is taken in one register, so every tap of both phases
   // changes to a new bank on the same sample pair. The coefficients are
-  // kept as Booth digits.
+  // kept as Booth digits. Its gates open in the cycle after each cycle in
+  // which the active bank's gates were open, so the register never keeps an
+  // old bank. The enable is registered here, beside the gates.
+  logic coef_loaded;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < COEFFICIENTS; k++) begin
+    coef_loaded <= coef_active_enable;
+  end
+
+  for (genvar k = 0; k < COEFFICIENTS; k++) begin : g_weight
+    logic real_clk;
+    logic imaginary_clk;
+
+    dpd_clock_gate u_real_gate (
+        .clk        (clk),
+        .enable     (coef_loaded),
+        .test_enable(scan_en),
+        .gclk       (real_clk)
+    );
+
+    dpd_clock_gate u_imaginary_gate (
+        .clk        (clk),
+        .enable     (coef_loaded),
+        .test_enable(scan_en),
+        .gclk       (imaginary_clk)
+    );
+
+    always_ff @(posedge real_clk) begin
       weight_real_q[k] <= booth_encode(coef[32*k+15-:DIST_WIDTH]);
+    end
+
+    always_ff @(posedge imaginary_clk) begin
       weight_imaginary_q[k] <= booth_encode(coef[32*k+31-:DIST_WIDTH]);
     end
   end

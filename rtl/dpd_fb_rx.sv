@@ -5,6 +5,7 @@ module dpd_fb_rx (
     input  logic        fb_valid,
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        fb_reset,
     output logic [55:0] fb_word,
     output logic        fb_word_valid,
@@ -45,7 +46,7 @@ module dpd_fb_rx (
   logic [3:0]  write_binary;
   logic [3:0]  write_gray;
   logic [3:0]  write_next;
-  logic [56:0] storage[8];
+  logic [7:0][56:0] storage;
 
   always_ff @(posedge fb_clk) begin
     pin_data  <= fb_data;
@@ -75,9 +76,38 @@ module dpd_fb_rx (
     end
   end
 
-  always_ff @(posedge fb_clk) begin
-    if (!feedback_in_reset) begin
-      storage[write_binary[2:0]] <= {pin_valid, pin_data};
+  // FIFO WORDS
+  // Each word has two clock gates, of 29 and 28 flip-flops, which open in the
+  // cycle that writes the word. They are also open during the reset, when every
+  // word takes the pins. No word written then is read, because the read side
+  // restarts only after the acknowledge has fallen.
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    logic write_word;
+    logic low_clk;
+    logic high_clk;
+
+    assign write_word = (write_binary[2:0] == 3'(word)) | feedback_in_reset;
+
+    dpd_clock_gate u_low_gate (
+        .clk        (fb_clk),
+        .enable     (write_word),
+        .test_enable(scan_en),
+        .gclk       (low_clk)
+    );
+
+    dpd_clock_gate u_high_gate (
+        .clk        (fb_clk),
+        .enable     (write_word),
+        .test_enable(scan_en),
+        .gclk       (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      storage[word][28:0] <= pin_data[28:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      storage[word][56:29] <= {pin_valid, pin_data[55:29]};
     end
   end
 

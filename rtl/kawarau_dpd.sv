@@ -118,21 +118,24 @@ module kawarau_dpd #(
 
   // PRODUCT FABRIC AND OUTPUT
   logic [COEFFICIENT_BITS-1:0] coef_active;
+  logic                        coef_active_enable;
   logic [63:0]                 z;
 
   dpd_fabric #(
       .MEM_DEPTH (MEM_DEPTH),
       .DIST_WIDTH(DIST_WIDTH)
   ) u_fabric (
-      .clk (clk),
-      .x0  (x0_aligned),
-      .x1  (x1_aligned),
-      .b3_0(b3_0),
-      .b5_0(b5_0),
-      .b3_1(b3_1),
-      .b5_1(b5_1),
-      .coef(coef_active),
-      .z   (z)
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .coef_active_enable(coef_active_enable),
+      .x0                (x0_aligned),
+      .x1                (x1_aligned),
+      .b3_0              (b3_0),
+      .b5_0              (b5_0),
+      .b3_1              (b3_1),
+      .b5_1              (b5_1),
+      .coef              (coef_active),
+      .z                 (z)
   );
 
   dpd_output u_output (
@@ -184,40 +187,42 @@ module kawarau_dpd #(
       .MEM_DEPTH (MEM_DEPTH),
       .DIST_WIDTH(DIST_WIDTH)
   ) u_csr (
-      .clk         (clk),
-      .rst_n       (csr_rst_n),
-      .cfg_valid   (cfg_valid),
-      .cfg_word    (cfg_word),
-      .busy        (busy),
-      .link_up     (link_up),
-      .fb_fill     (fb_fill),
-      .fb_slip     (fb_slip),
-      .fb_overflow (fb_overflow),
-      .fb_underflow(fb_underflow),
-      .iter_done   (iter_done),
-      .iter_failed (iter_failed),
-      .fail_cause  (fail_cause),
-      .coef_we     (coef_we),
-      .coef_index  (coef_index),
-      .coef_data   (coef_data),
-      .cap_in0_q   (cap_in0_q),
-      .cap_in1_q   (cap_in1_q),
-      .cap_fb0_q   (cap_fb0_q),
-      .cap_fb1_q   (cap_fb1_q),
-      .jac0_q      (jac0_q),
-      .jac1_q      (jac1_q),
-      .jac2_q      (jac2_q),
-      .cmb_st_data (cmb_st_data),
-      .cmb_st_valid(cmb_st_valid),
-      .coef_active (coef_active),
-      .trigger     (trigger),
-      .loop_delay  (loop_delay),
-      .pa_gain     (pa_gain),
-      .damping     (damping),
-      .fb_reset    (fb_reset),
-      .csr_rd_en   (csr_rd_en),
-      .csr_rd_mem  (csr_rd_mem),
-      .csr_rd_row  (csr_rd_row)
+      .clk               (clk),
+      .rst_n             (csr_rst_n),
+      .scan_en           (scan_en),
+      .cfg_valid         (cfg_valid),
+      .cfg_word          (cfg_word),
+      .busy              (busy),
+      .link_up           (link_up),
+      .fb_fill           (fb_fill),
+      .fb_slip           (fb_slip),
+      .fb_overflow       (fb_overflow),
+      .fb_underflow      (fb_underflow),
+      .iter_done         (iter_done),
+      .iter_failed       (iter_failed),
+      .fail_cause        (fail_cause),
+      .coef_we           (coef_we),
+      .coef_index        (coef_index),
+      .coef_data         (coef_data),
+      .cap_in0_q         (cap_in0_q),
+      .cap_in1_q         (cap_in1_q),
+      .cap_fb0_q         (cap_fb0_q),
+      .cap_fb1_q         (cap_fb1_q),
+      .jac0_q            (jac0_q),
+      .jac1_q            (jac1_q),
+      .jac2_q            (jac2_q),
+      .cmb_st_data       (cmb_st_data),
+      .cmb_st_valid      (cmb_st_valid),
+      .coef_active       (coef_active),
+      .coef_active_enable(coef_active_enable),
+      .trigger           (trigger),
+      .loop_delay        (loop_delay),
+      .pa_gain           (pa_gain),
+      .damping           (damping),
+      .fb_reset          (fb_reset),
+      .csr_rd_en         (csr_rd_en),
+      .csr_rd_mem        (csr_rd_mem),
+      .csr_rd_row        (csr_rd_row)
   );
 
   // FEEDBACK RECEIVE
@@ -231,6 +236,7 @@ module kawarau_dpd #(
       .fb_valid     (fb_valid),
       .clk          (clk),
       .rst_n        (fb_rx_rst_n),
+      .scan_en      (scan_en),
       .fb_reset     (fb_reset),
       .fb_word      (fb_word),
       .fb_word_valid(fb_word_valid),
@@ -371,66 +377,73 @@ module kawarau_dpd #(
 
   // MEMORIES
   dpd_sram_256x64 u_cap_in0 (
-      .clk (clk),
-      .ce  (cap_in0_ce),
-      .we  (cap_in0_we),
-      .addr(cap_in0_addr),
-      .wd  (cap_in0_wd),
-      .q   (cap_in0_q)
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (cap_in0_ce),
+      .we     (cap_in0_we),
+      .addr   (cap_in0_addr),
+      .wd     (cap_in0_wd),
+      .q      (cap_in0_q)
   );
 
   dpd_sram_256x64 u_cap_in1 (
-      .clk (clk),
-      .ce  (cap_in1_ce),
-      .we  (cap_in1_we),
-      .addr(cap_in1_addr),
-      .wd  (cap_in1_wd),
-      .q   (cap_in1_q)
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (cap_in1_ce),
+      .we     (cap_in1_we),
+      .addr   (cap_in1_addr),
+      .wd     (cap_in1_wd),
+      .q      (cap_in1_q)
   );
 
   dpd_sram_256x64 u_cap_fb0 (
-      .clk (clk),
-      .ce  (cap_fb0_ce),
-      .we  (cap_fb0_we),
-      .addr(cap_fb0_addr),
-      .wd  (cap_fb0_wd),
-      .q   (cap_fb0_q)
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (cap_fb0_ce),
+      .we     (cap_fb0_we),
+      .addr   (cap_fb0_addr),
+      .wd     (cap_fb0_wd),
+      .q      (cap_fb0_q)
   );
 
   dpd_sram_256x64 u_cap_fb1 (
-      .clk (clk),
-      .ce  (cap_fb1_ce),
-      .we  (cap_fb1_we),
-      .addr(cap_fb1_addr),
-      .wd  (cap_fb1_wd),
-      .q   (cap_fb1_q)
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (cap_fb1_ce),
+      .we     (cap_fb1_we),
+      .addr   (cap_fb1_addr),
+      .wd     (cap_fb1_wd),
+      .q      (cap_fb1_q)
   );
 
   dpd_sram_256x128 u_jac0 (
-      .clk (clk),
-      .ce  (jac0_ce),
-      .we  (jac0_we),
-      .addr(jac0_addr),
-      .wd  (jac0_wd),
-      .q   (jac0_q)
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (jac0_ce),
+      .we     (jac0_we),
+      .addr   (jac0_addr),
+      .wd     (jac0_wd),
+      .q      (jac0_q)
   );
 
   dpd_sram_256x128 u_jac1 (
-      .clk (clk),
-      .ce  (jac1_ce),
-      .we  (jac1_we),
-      .addr(jac1_addr),
-      .wd  (jac1_wd),
-      .q   (jac1_q)
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (jac1_ce),
+      .we     (jac1_we),
+      .addr   (jac1_addr),
+      .wd     (jac1_wd),
+      .q      (jac1_q)
   );
 
   dpd_sram_256x128 u_jac2 (
-      .clk (clk),
-      .ce  (jac2_ce),
-      .we  (jac2_we),
-      .addr(jac2_addr),
-      .wd  (jac2_wd),
-      .q   (jac2_q)
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (jac2_ce),
+      .we     (jac2_we),
+      .addr   (jac2_addr),
+      .wd     (jac2_wd),
+      .q      (jac2_q)
   );
 
 endmodule
