@@ -115,3 +115,13 @@ noted; a dash means the stage did not produce the figure.
      - 0
      - 0
      - 32,269 core, 52.68% used
+   * - :doc:`12-power-analysis`
+     - 846a997 (run 11's database)
+     - power by class, unit and clock sink from run 11's sign-off; power and IR
+       drop over an adaptation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 79.34 mW in the workload, 91.89 mW in an adaptation (estimates)

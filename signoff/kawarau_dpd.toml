@@ -67,9 +67,23 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# Release 1.1's target, in the same run and window (the specification, power)
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flops and stitched into chains after synthesis"
+
+# GATING BENCH
+# Cases that the release 1.1 clock gates create and the locked bench does not reach:
+# the sample pair at a swap, a reset with no swap after it, writes at reset release,
+# read-back of every register, the FIFO after a long gap and SRAM read-back.
+[[extra_bench]]
+top = "kawarau_dpd_gating_tb"
+files = ["tests/gating/kawarau_dpd_gating_tb.sv"]
+plusargs = ["+test=swap_pair", "+test=reset_no_swap", "+test=release_write", "+test=readback_all", "+test=fifo_gap", "+test=sram_readback"]
