@@ -21,7 +21,7 @@ BACKEND := $(subst DESIGN_CONFIG=flow/config.mk,DESIGN_CONFIG=flow/backend.mk,$(
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/pre_floorplan.tcl flow/scan_replace.tcl \
 	flow/pins.tcl flow/macros.tcl flow/power_grid.tcl
-PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/lane_ports.tcl \
+PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/lane_ports.tcl \
 	flow/check_placement.tcl constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := flow/backend.mk flow/clock_tree.tcl flow/lane_cells.tcl flow/post_clock_tree.tcl flow/stage_report.tcl \
 	flow/scan_clock_balance.tcl scripts/clock_skew.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
@@ -197,3 +197,5 @@ FORCE:
 include mk/handoff.mk
 include mk/signoff.mk
 include mk/own_faults.mk
+include mk/adapt_power.mk
+include mk/gating_tests.mk

@@ -315,7 +315,8 @@ Clocking
 
 - core_clk enters on the west edge and passes ``u_core_clock_mux`` before the
   tree. The tree is capped at 350 ps insertion delay and 80 ps skew. The SRAM
-  clock pins hang on the register tree, not on a separate macro tree.
+  clock pins hang on the register tree behind their clock gates, not on a
+  separate macro tree.
 - fb_clk enters on the south edge and passes ``u_fb_clock_mux``. Its tree
   serves only the feedback pin registers and the FIFO write side beside the
   south pins, so we plan its insertion delay near 100 ps. The same caps apply.
@@ -330,6 +331,99 @@ Clocking
 - Every flip-flop has a synchronous reset or none. core_rst_n is synchronous
   to core_clk. The feedback domain is reset by a level request from the core
   with an acknowledge, as described in :doc:`control`.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``dpd_clock_gate`` (one ICGx2 cell) written in the RTL,
+and its test enable is scan_en, so every gate is open in shift mode. The
+capture and adaptation units each have one gate for the whole unit, open while
+the unit works (:doc:`control`). Besides these, each SRAM clock pin is gated,
+and so are the registers that load only on a configuration word, a
+coefficient write of the adaptation or a FIFO word write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 7 29 12
+
+   * - Unit
+     - Registers (gate instances)
+     - Flip-flops per gate
+     - Gates
+     - Enable
+     - Test enable
+   * - dpd_sram_256x64, dpd_sram_256x128
+     - the macro's clk pin (u_clock_gate in each of the seven wrappers)
+     - none
+     - 7
+     - ce, which is the capture unit's enable_q register
+     - scan_en
+   * - dpd_csr
+     - fb_reset, loop_delay, active_bank_index (u_control_gate)
+     - 11
+     - 1
+     - reset, or any configuration word (cfg_valid)
+     - scan_en
+   * - dpd_csr
+     - pa_gain, damping (u_setting_gate)
+     - 32
+     - 1
+     - reset, or any configuration word
+     - scan_en
+   * - dpd_csr
+     - shadow_bank[k] (g_bank[k].u_shadow_gate)
+     - 32
+     - 4
+     - reset, any configuration word, or coef_we
+     - scan_en
+   * - dpd_csr
+     - active_bank[k] (g_bank[k].u_active_gate)
+     - 32
+     - 4
+     - reset, or any configuration word
+     - scan_en
+   * - dpd_fabric
+     - weight_real_q[k] and weight_imaginary_q[k]
+       (g_weight[k].u_real_gate and u_imaginary_gate)
+     - 18
+     - 8
+     - coef_loaded, the active bank's enable one cycle later
+     - scan_en
+   * - dpd_fb_rx
+     - storage word w, bits 28 to 0 and 56 to 29
+       (g_word[w].u_low_gate and u_high_gate)
+     - 29 and 28
+     - 16
+     - word w is written in this fb_clk cycle, or feedback_in_reset
+     - scan_en
+
+The register gates hold 899 flip-flops in 34 gates: 299 in the CSR, 144 in
+the fabric and 456 in the FIFO. The rules below keep them correct and let the
+tree treat each of them as a leaf.
+
+- A register gate drives flip-flops only, and never more than 32.
+- Each enable is a register output or a shallow decode of registers, because
+  the gate's clock pin is earlier than the clock of the registers that launch
+  its enable. The CSR gates therefore open on every configuration word without
+  decoding it, and the registers keep their own load conditions.
+- Every register gate's enable includes its unit's reset, because the gated
+  registers have a synchronous reset or none, and a register with a
+  synchronous reset must see the clock edges while the reset is asserted. The
+  weight registers, which have no reset, take the cleared bank through
+  coef_loaded.
+- The weight registers copy the active bank. coef_loaded is the enable of the
+  active bank's gates registered once in the fabric, beside the gates, so the
+  weights load in the cycle after every cycle that can change the bank and
+  never keep the old one.
+- The FIFO word gates are also open during the feedback reset, when every word
+  takes the pins. No word written then is read, because the read side starts
+  again only after the acknowledge has fallen.
+- An SRAM gate is open exactly on the macro's access edges, so no edge reaches
+  a macro with ce low. Between accesses rd_out holds its last word, which the
+  ungated macro left undefined, and every reader still takes rd_out only in
+  the cycle after the access.
+- Registers that load in other cycles as well, such as the read-back words
+  and the response pipeline of the CSR, stay on the ungated clock.
 
 Power grid
 ----------
@@ -535,6 +629,13 @@ run 10's core of 147.798 um x 221.400 um, sized from run 08's area, to 52.0%.
 Our utilization check holds the routed database to 53% within one point on each
 side.
 
+The floorplan check holds the placed database, before the tree, to 51.7% within
+0.9 points. From placement to the routed database after the ECO the utilization
+grew by 1.33 points in run 10 (50.67% to 52.00%) and by 1.27 points in run 11
+(51.41% to 52.68%), through the tree, the hold repair and the ECO. A placement
+at 53% less 1.3 points therefore routes to 53%, and the tolerance is the routed
+one point less the spread of that growth, rounded down.
+
 Macro band
 ~~~~~~~~~~
 
@@ -605,6 +706,37 @@ IR budget
   assume the top's M8 pitch until the chip's grid is known. The drop that we
   report holds only for that assumption, and the top's own drop down to our M7
   straps adds to it, so the chip's budget is shared between the two levels.
+
+Power
+~~~~~
+
+Sign-off measures power_mw on the final netlist with extracted parasitics, in
+func mode at the typical corner, over the sustained part of test=workload
+(from FIGURE workload_start_ns to FIGURE workload_end_ns) with core_clk at
+1.0 ns. Each SRAM counts with its Liberty power plus its fixed figure from the
+IR budget above.
+
+Release 1.1 must reach **power_mw at most 60.0 mW** in that run and window, at
+the same period and with the same SRAM figures. Release 1.0 measured 79.34 mW
+in run 11, and the record of run 12 in runs/ splits that figure by class, unit
+and clock sink. We derive the target from two savings:
+
+- The seven SRAM clocks toggle in every cycle of the workload, although no
+  capture or iteration runs. Each macro takes 2.69 mW of clock-pin internal
+  power, so gating the seven clocks outside capture and iteration removes
+  about 18.8 mW and leaves about 60.5 mW.
+- The enable registers of the CSR and of the feedback FIFO are not gated. With
+  the tree that drives them they hold about 1 to 2 mW more, and gating them
+  must save at least 0.51 mW net of the new gates and their subtrees.
+
+The SRAM part of both the figure and the saving rests on the typical-only
+fakeram view, whose clock-pin energy is flat, so it is an estimate.
+
+The workload runs no capture or iteration. ``make adapt-power`` therefore also
+gives power and IR drop over one adaptation of test=iteration, from the TRIGGER
+to the last shadow-bank write, with the same SRAM figures. It takes the second
+adaptation, in which samples flow between the STATUS reads. These figures are
+reported and not bounded.
 
 Timing plan
 -----------
@@ -728,7 +860,9 @@ Our own scripts cover the rest:
 The block is one level, so there is no timing across levels to check. The
 design is done when one run gives SIGNOFF PASS and the skew table and the
 latency check pass on the same routed database. Until then every miss stands in
-``signoff/pending`` with its figure.
+``signoff/pending`` with its figure. In ``make signoff`` the skew and lane
+checks read the SPEF that sign-off extracted at their corner, and they fail if
+it is missing or older than the database.
 
 CI runs on every landing: ``signoff run --only lock,design,bench`` (with
 mutants from the first landing whose testbench passes, and coverage from RTL

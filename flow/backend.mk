@@ -8,9 +8,19 @@ export POST_CTS_TCL = flow/post_clock_tree.tcl
 # One strong SLVT buffer for every level: with LVT, core_clk's insertion delay was
 # 365 ps at SS against the specification's 350, and 343 ps with SLVT.
 export CLOCK_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
+# No dummy loads: in release 1.0 the tree builder added 415 of them, which drew 0.22 mW
+# themselves and loaded the tree's nets, and they bought about 6 ps of skew at the tree
+# stage (96.4 against 102.4 ps at SS with estimated wires, the same placement).
 export CTS_ARGS = -buf_list $(CLOCK_TREE_BUFFER) -root_buf $(CLOCK_TREE_BUFFER) \
-                  -sink_clustering_enable -balance_levels -repair_clock_nets
+                  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock gates that take the place of leaf buffers: one per SRAM, beside its clock pin,
+# and one per register cluster of at most 32 flip-flops. At an SRAM clock pin (25.5 fF)
+# ICGx8DC takes 27 ps at SS against the replaced BUFx12f's 25 ps, and ICGx2 takes 68 ps.
+# Fed from one level higher still, over a longer wire, the SRAM pins were 50 ps later.
+export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+export LEAF_GATE_CELL = ICGx5p33DC_ASAP7_75t_SL
+export LEAF_GATE_MAX_SINKS = 32
 export FUNCTIONAL_SDC = constraints/func.sdc
 # Lane cells, chosen from swaps timed on the first routed database with its extraction,
 # one corner at a time: they centre the lane window at SS and FF together.

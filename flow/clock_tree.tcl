@@ -87,19 +87,80 @@ dict for {lane cells} $lanes {
 utl::info FLW 970 "lane cells of four lanes set"
 
 # SINKS HUNG ON LATER
-# The SRAM clock pins and each lane's registers and delay cell leave the clock net
+# The SRAM clock gates and each lane's registers and delay cell leave the clock nets
 # during tree synthesis. The tree builder would put the SRAMs on a tree of their own,
-# and the lane cells get a leaf net of their own per lane after the tree is built.
-set clock_net [$block findNet clk]
-set ::sram_clock_pins {}
-set ::lane_clock_pins {}
-foreach iterm [$clock_net getITerms] {
+# and the lane cells get a leaf net of their own per lane after the tree is built. Each
+# SRAM's gate takes the place of its leaf buffer after the tree is built.
+#
+# The flip-flops of a leaf gate join the gate's own clock net while the tree is built,
+# so that the tree is the one that all registers had without the gates, and the gate
+# takes the place of their leaf buffer afterwards. Behind a gate the tree builder would
+# add a buffer level of its own.
+proc gate_kind {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return none
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            return sram
+        }
+        if {![string match SDF* [$master getName]]} {
+            return unit
+        }
+        incr flops
+    }
+    if {$flops > $::env(LEAF_GATE_MAX_SINKS)} {
+        return unit
+    }
+    return leaf
+}
+
+proc move_pin {iterm net} {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        lappend ::sram_clock_pins $iterm
-        $iterm disconnect
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    if {$net ne "NULL"} {
+        $iterm connect $net
+    }
+    $inst setDoNotTouch $held
+}
+
+set clock_net [$block findNet clk]
+set ::sram_gates {}
+set ::leaf_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set kind [gate_kind $inst]
+    if {$kind eq "sram"} {
+        lappend ::sram_gates $inst
+        move_pin [$inst findITerm CLK] NULL
+    } elseif {$kind eq "leaf"} {
+        set clock_pin [$inst findITerm CLK]
+        set root_net [$clock_pin getNet]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set flops {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend flops $iterm
+            }
+        }
+        foreach iterm $flops {
+            move_pin $iterm $root_net
+        }
+        move_pin $clock_pin NULL
+        lappend ::leaf_gates [list $inst $gated_net $flops]
     }
 }
+if {[llength $::sram_gates] != 7} {
+    utl::error FLW 972 "[llength $::sram_gates] SRAM clock gates instead of seven"
+}
+utl::info FLW 975 "[llength $::leaf_gates] leaf clock gates leave the tree"
+set ::lane_clock_pins {}
 dict for {lane cells} $lanes {
     set pins {}
     foreach inst [concat [dict get $cells registers] [dict get $cells delay]] {
@@ -120,7 +181,4 @@ dict for {lane cells} $lanes {
         $inst setDoNotTouch $held
     }
     lappend ::lane_clock_pins $lane $pins
-}
-if {[llength $::sram_clock_pins] != 7} {
-    utl::error FLW 972 "[llength $::sram_clock_pins] SRAM clock pins on clk instead of seven"
 }

@@ -1,3 +1,4 @@
+source flow/spare_cells.tcl
 source flow/scan_stitch.tcl
 source flow/lane_ports.tcl
 

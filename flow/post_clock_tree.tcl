@@ -2,14 +2,14 @@ source flow/lane_cells.tcl
 set block [ord::get_db_block]
 
 # REGISTER TREE
-# The nets of the ungated core_clk tree, from the clock mux down through its buffers.
+# The nets of an ungated tree, from its clock mux down through its buffers.
 # A leaf net drives register clock pins, and each net's parent is the net in front of
 # its driver. The tree builder's dummy loads are buffers with an open output.
-proc register_tree {} {
+proc register_tree {mux_name} {
     set block [ord::get_db_block]
     set parent [dict create]
     set leaves {}
-    set pending [list [[[$block findInst u_core_clock_mux/u_cell] findITerm Y] getNet]]
+    set pending [list [[[$block findInst $mux_name] findITerm Y] getNet]]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
@@ -45,11 +45,10 @@ proc center_of {iterms} {
     return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
 
-# Gives the pins a leaf buffer of their own at the given place, driven from the net that
-# feeds the leaf buffer nearest to them, or from the net above that for levels_up 1.
-proc hang_on_new_leaf {pins name tree location levels_up} {
+# The net that feeds the leaf buffer nearest to the location, or the net above that
+# for levels_up 1.
+proc leaf_source {tree location levels_up} {
     lassign $tree parent leaves
-    set block [ord::get_db_block]
     lassign $location x y
     set nearest ""
     set nearest_distance 0
@@ -66,7 +65,14 @@ proc hang_on_new_leaf {pins name tree location levels_up} {
     for {set level 0} {$level < $levels_up} {incr level} {
         set source [dict get $parent $source]
     }
-    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    return [list $source [$nearest getMaster]]
+}
+
+# Gives the pins a leaf buffer of their own at the given place.
+proc hang_on_new_leaf {pins name tree location levels_up} {
+    set block [ord::get_db_block]
+    lassign [leaf_source $tree $location $levels_up] source master
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
@@ -78,9 +84,24 @@ proc hang_on_new_leaf {pins name tree location levels_up} {
         $iterm connect $net
         $inst setDoNotTouch $held
     }
+    lassign $location x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     utl::info FLW 980 "[llength $pins] clock pins on ${name}_buffer, fed from [$source getName]"
+}
+
+# Puts a clock gate in the place of a leaf buffer: its clock pin joins the given net.
+proc hang_gate {gate master_name source location} {
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $gate swapMaster [[ord::get_db] findMaster $master_name]
+    [$gate findITerm CLK] connect $source
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setDoNotTouch $held
+    lassign $location x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    utl::info FLW 983 "[$gate getName] as $master_name, fed from [$source getName]"
 }
 
 # Beside an SRAM's clock pin, outside the macro on the pin's side.
@@ -102,16 +123,65 @@ foreach inst $::clock_muxes {
 
 # SINKS HUNG ON THE TREE
 # Each lane's registers and delay cell share a leaf at the depth of every other register.
-# An SRAM's pin lies up to 40 um inside the band, so its leaf buffer stands at the pin and
-# is fed from one level higher, which takes the wire to it out of the SRAM's latency.
-set tree [register_tree]
+# An SRAM's pin lies up to 40 um inside the band, so its gate stands at the pin and is
+# fed from one level higher, which takes the wire to it out of the SRAM's latency. A leaf
+# gate stands at the middle of its flip-flops in the place of a leaf buffer, so its
+# flip-flops sit at the depth of the ungated ones.
+set tree [register_tree u_core_clock_mux/u_cell]
 foreach {lane pins} $::lane_clock_pins {
     hang_on_new_leaf $pins lane_clock_leaf$lane $tree [center_of $pins] 0
 }
-foreach iterm $::sram_clock_pins {
-    set name [lindex [split [[$iterm getInst] getName] /] 0]_clock_leaf
-    hang_on_new_leaf [list $iterm] $name $tree [beside_pin $iterm] 1
+foreach gate $::sram_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin $iterm
+        }
+    }
+    set location [beside_pin $pin]
+    lassign [leaf_source $tree $location 1] source
+    hang_gate $gate $::env(SRAM_GATE_CELL) $source $location
 }
+
+# LEAF GATES
+# Each leaf gate is fed from the net above the leaf buffer that took most of its
+# flip-flops, and stands at their middle. Leaf buffers left without a load go.
+set emptied {}
+foreach entry $::leaf_gates {
+    lassign $entry gate gated_net flops
+    set count [dict create]
+    foreach iterm $flops {
+        dict incr count [[$iterm getNet] getName]
+    }
+    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    set leaf_net [$block findNet $leaf_name]
+    set leaf_buffer [driver_instance $leaf_net]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        utl::error FLW 984 "[$gate getName]: its flip-flops sat on $leaf_name, not behind a leaf buffer"
+    }
+    set source [[$leaf_buffer findITerm A] getNet]
+    foreach iterm $flops {
+        set net [$iterm getNet]
+        move_pin $iterm $gated_net
+        lappend emptied $net
+    }
+    hang_gate $gate $::env(LEAF_GATE_CELL) $source [center_of $flops]
+}
+set removed 0
+foreach net [lsort -unique $emptied] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set buffer [driver_instance $net]
+    if {$loads == 0 && [string match BUF* [[$buffer getMaster] getName]]} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+utl::info FLW 985 "[llength $::leaf_gates] leaf gates hung, $removed leaf buffers left without a load removed"
 
 # LANE NETS
 # Each lane register's QN also feeds the next SI of its scan chain. That branch gets a

@@ -5,7 +5,8 @@ FINAL_DATABASE := $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_JOBS ?= 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci function early-placed reset-xcheck picture mutant-proofs power-sources signoff own-checks
+.PHONY: ci function early-placed reset-xcheck picture mutant-proofs power-sources signoff own-checks \
+	own-clock-checks
 
 # FUNCTION
 function:
@@ -38,6 +39,7 @@ ci:
 	test $$place_status -eq 0 && test $$function_status -eq 0
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-placed
+	$(MAKE) --no-print-directory gating-tests
 
 # LAYOUT PICTURE
 # PICTURE_STAGE names the database, for example 3_place, and PICTURE_RESULTS its folder
@@ -71,22 +73,51 @@ signoff: $(FINAL_RESULTS)/6_final.gds power-sources
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(ECO_WORK) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) lane-table || status=1; \
+	$(MAKE) --no-print-directory gating-tests || status=1; \
+	$(MAKE) --no-print-directory adapt-power || status=1; \
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) lane-table spare-list || status=1; \
 	exit $$status
+
+# SPARE CELLS
+# runs/spare_cells.csv lists every spare of the final database, named by the commit built.
+spare-list: $(FINAL_RESULTS)/6_final.gds
+	SPARE_DATABASE=$(FINAL_DATABASE) SPARE_LIST=runs/spare_cells.csv \
+		SPARE_RUN="commit $$(git rev-parse --short HEAD)" \
+		openroad -exit -no_splash -threads 1 scripts/spare_list.tcl
+
+# The recipe names no $(MAKE), so that make -n only prints it.
+OWN_MAKE := $(MAKE) --no-print-directory
+# Each check keeps its log and shows its last line, or its figures and faults if it failed.
+OWN_RUN = run() { name=$$1; shift; echo "== $$name"; if "$$@" > $(OWN_CHECK_LOGS)/$$name.log 2>&1; then tail -n 1 $(OWN_CHECK_LOGS)/$$name.log; else status=1; grep -E 'FIGURE|FAIL' $(OWN_CHECK_LOGS)/$$name.log | tail -n 5; fi; };
 
 own-checks: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(OWN_CHECK_LOGS)
 	@status=0; \
-	run() { name=$$1; shift; echo "== $$name"; if "$$@" > $(OWN_CHECK_LOGS)/$$name.log 2>&1; then tail -n 1 $(OWN_CHECK_LOGS)/$$name.log; else status=1; grep -E 'FIGURE|FAIL' $(OWN_CHECK_LOGS)/$$name.log | tail -n 5; fi; }; \
+	$(OWN_RUN) \
 	run reset_xcheck env FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh; \
 	run scan_shift env FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(FINAL_DATABASE); \
 	run slvt_share env SLVT_INPUT=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/slvt_share.tcl; \
 	run utilization env UTILIZATION_DATABASE=$(FINAL_DATABASE) UTILIZATION_TARGET_PCT=53 UTILIZATION_TOLERANCE_PCT=1 $(OPENROAD_OWN) scripts/utilization.tcl; \
 	run latency env LATENCY_DATABASE=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/latency_check.tcl; \
+	$(OWN_MAKE) own-clock-checks || status=1; \
+	exit $$status
+
+# CLOCK CHECKS ON THE SIGN-OFF EXTRACTION
+# The skew and lane checks of the routed database read the SPEF that sign-off wrote for
+# each corner. A SPEF that is missing, or older than the database, fails them, because the
+# scripts would otherwise estimate parasitics from placement and pass a database that
+# sign-off never extracted. The database is no prerequisite, so that this target never
+# starts the flow.
+own-clock-checks:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	@status=0; \
+	$(OWN_RUN) \
 	for corner in SS FF; do \
-		spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$(echo $$corner | tr A-Z a-z)*.spef $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
-		run clock_skew_$$corner env SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner $${spef:+SKEW_SPEF=$$spef} $(OPENROAD_OWN) scripts/clock_skew.tcl; \
-		run clock_skew_shift_$$corner env SKEW_MODE=shift SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner $${spef:+SKEW_SPEF=$$spef} $(OPENROAD_OWN) scripts/clock_skew.tcl; \
-		run lane_skew_$$corner env LANE_DATABASE=$(FINAL_DATABASE) LANE_CORNER=$$corner LANE_TABLE=$(OWN_CHECK_LOGS)/lane_skew_$$corner.csv $${spef:+LANE_SPEF=$$spef} $(OPENROAD_OWN) scripts/lane_skew.tcl; \
+		spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+		if [ ! -r $$spef ]; then echo "FAIL own-checks: no sign-off SPEF for $$corner ($$spef)"; status=1; continue; fi; \
+		if [ $$spef -ot $(FINAL_DATABASE) ]; then echo "FAIL own-checks: the sign-off SPEF for $$corner ($$spef) is older than $(FINAL_DATABASE)"; status=1; continue; fi; \
+		run clock_skew_$$corner env SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner SKEW_SPEF=$$spef $(OPENROAD_OWN) scripts/clock_skew.tcl; \
+		run clock_skew_shift_$$corner env SKEW_MODE=shift SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner SKEW_SPEF=$$spef $(OPENROAD_OWN) scripts/clock_skew.tcl; \
+		run lane_skew_$$corner env LANE_DATABASE=$(FINAL_DATABASE) LANE_CORNER=$$corner LANE_TABLE=$(OWN_CHECK_LOGS)/lane_skew_$$corner.csv LANE_SPEF=$$spef $(OPENROAD_OWN) scripts/lane_skew.tcl; \
 	done; \
 	exit $$status

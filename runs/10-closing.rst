@@ -2,7 +2,7 @@ Closing run from a clean checkout
 =================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 9d161b8
-with an empty build/ (/var/cache/kawarau-dpd/closing-9d161b8), through every
+outside the project folder, with an empty build/ of its own, through every
 stage of the flow and the ECO stage, and then the sign-off command. The flow
 took 1 hour 40 minutes on 8 threads, the ECO stage 35 minutes and the sign-off
 command 16 minutes at -j 6.

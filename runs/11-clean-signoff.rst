@@ -2,11 +2,11 @@ Run 11: closing run from a clean checkout
 ==========================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 846a997
-beside the project folder, with an empty build/ (/var/cache/kawarau-dpd/clean-846a997).
-It went through every stage of the flow, the ECO stage, the sign-off command,
-the own checks, the hand-off views with their check and the lane table, and
-ended with exit 0 after 2 hours 45 minutes. No file was changed and no stage
-was run by hand in between.
+beside the project, with its build/ linked to an empty folder. It went through
+every stage of the flow, the ECO stage, the sign-off command, the own checks,
+the hand-off views with their check and the lane table, and ended with exit 0
+after 2 hours 45 minutes. No file was changed and no stage was run by hand in
+between.
 
 The commit brings three changes over run 10:
 
@@ -88,6 +88,11 @@ The own checks that followed in the same make run:
     PASS lane_skew           (SS and FF)
     PASS abstract_check      (SS, TT and FF)
     table written to runs/lane_skew.csv
+
+The logs of the skew and lane checks show that each read the sign-off SPEF of
+its corner (build/signoff/kawarau_dpd/parasitics/SS.spef and FF.spef), so their
+figures are on sign-off's extraction. At 846a997 a missing SPEF would have made
+them fall back to parasitics estimated from placement and still pass.
 
 ``make own-check-faults`` on the run's tree database gave each of its eight bad
 inputs a failing verdict (PASS own-check-faults), and ``make

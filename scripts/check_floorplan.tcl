@@ -47,8 +47,18 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $core_area}]
 set target $::env(TARGET_UTILIZATION)
-report utilization [expr {$utilization <= $target && $utilization >= $target - 0.08}] \
-    [format "%.1f%% of %.0f um2 placed, for %.0f%% after the tree and repair" [expr {100 * $utilization}] $core_area [expr {100 * $target}]]
+
+# From placement to the routed database after the ECO the utilization grew by 1.33 points
+# in run 10 (50.67% to 52.00%) and by 1.27 in run 11 (51.41% to 52.68%), through the tree,
+# the hold repair and the ECO. The placed database is therefore held 1.3 points under the
+# routed target, within 0.9 points, which is the routed target's one point less the spread
+# of that growth, rounded down.
+set placed_growth 0.013
+set placed_tolerance 0.009
+set placed_target [expr {$target - $placed_growth}]
+report utilization [expr {abs($utilization - $placed_target) <= $placed_tolerance}] \
+    [format "%.2f%% of %.0f um2 placed before the tree, plan %.1f%% +- %.1f for %.0f%% routed" [expr {100 * $utilization}] \
+        $core_area [expr {100 * $placed_target}] [expr {100 * $placed_tolerance}] [expr {100 * $target}]]
 report outline [expr {abs($height / $width - $::env(ASPECT_RATIO)) < 0.01}] \
     [format "core %.2f um wide, %.2f um tall" $width $height]
 

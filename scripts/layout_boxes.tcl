@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$master isBlock]} {
         set unit macro
+    } elseif {[regexp {^spare_[0-9]+_} $name]} {
+        set unit spare
     } elseif {[regexp {^(u_[a-z_]+[0-9]*)/} $name -> unit]} {
     } else {
         set unit other

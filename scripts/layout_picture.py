@@ -17,7 +17,11 @@ COLOURS = {
     "u_capture": 0x911EB4,
     "u_adapt": 0xF032E6,
     "other": 0xFFFFFF,
+    "spare": 0xFF0000,
 }
+# Spare cells are drawn this much larger on each side, so that an island shows at the
+# picture's scale, and last, over the cells around them.
+SPARE_MARGIN_UM = 0.6
 
 
 def main(boxes_path, picture_path, width):
@@ -36,6 +40,8 @@ def main(boxes_path, picture_path, width):
                 die = box
                 continue
             unit = fields[0] if fields[0] in layers else "other"
+            if unit == "spare":
+                box = box.enlarged(SPARE_MARGIN_UM, SPARE_MARGIN_UM)
             top.shapes(layers[unit]).insert(box)
     if die is None:
         sys.exit("layout_picture: no die line in " + boxes_path)
