@@ -4,8 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set in [open $::env(RESULTS_DIR)/6_0_shift_cells.txt]
 set shift_cells [split [string trim [read $in]]]
 close $in
-set database [expr {[llength $shift_cells] ? "6_0_shift.odb" : "6_0_routed.odb"}]
-load_design $database 6_0_routed.sdc
+load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -13,10 +12,62 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # EXTRACTED PARASITICS
-# Nets that the shift-mode session changed keep their old extraction or none.
 foreach name [sta::scenes] {
     read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.spef
 }
+
+# EDITS OF THE SHIFT-MODE SESSION
+# They are made after the extraction is read, so that the edited nets lose the moved
+# pins from their extraction as in any repair of this session.
+set in [open $::env(RESULTS_DIR)/6_0_shift_edits.tcl]
+set edits [split [string trim [read $in]] \n]
+close $in
+set edited_nets {}
+foreach edit $edits {
+    switch [lindex $edit 0] {
+        cell {
+            lassign $edit kind name master x y orient
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        size {
+            lassign $edit kind name master
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        net {
+            lassign $edit kind name type pins
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+                $net setSigType $type
+            }
+            foreach pin $pins {
+                lassign $pin inst_name terminal
+                set iterm [[$block findInst $inst_name] findITerm $terminal]
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            lappend edited_nets $name $pins
+        }
+        default {
+            utl::error FLW 879 "unknown shift-mode edit: $edit"
+        }
+    }
+}
+foreach {name pins} $edited_nets {
+    set found {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        lappend found [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    if {[lsort $found] ne $pins} {
+        utl::error FLW 869 "net $name differs from the shift-mode session's after its edits"
+    }
+}
+utl::info FLW 868 "[llength $edits] shift-mode edits made again on the routed database"
 utl::info FLW 870 "ECO functional mode before repair, with [llength $shift_cells] shift-mode cells"
 source flow/stage_report.tcl
 

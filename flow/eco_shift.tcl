@@ -28,11 +28,25 @@ set worst [worst_hold]
 if {$worst >= $margin} {
     utl::info FLW 861 [format "ECO shift mode: worst hold %.1f ps, nothing to repair" $worst]
     close [open $cells_file w]
+    close [open $::env(RESULTS_DIR)/6_0_shift_edits.tcl w]
     exit
 }
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connections [$net getName] [net_pins $net]
+    }
 }
 
 # LAUNCH SIDE OF THE CROSSINGS
@@ -110,5 +124,30 @@ utl::info FLW 864 "ECO shift mode after repair, new nets without parasitics"
 source flow/stage_report.tcl
 set out [open $cells_file w]
 puts $out [join $cells \n]
+close $out
+
+# EDITS FOR THE FUNCTIONAL SESSION
+# The functional session reads the routed extraction on the routed database, where it
+# matches every net, and then makes these edits again. Read on this database instead,
+# it names pins that the edits moved to other nets (STA-1651).
+set out [open $::env(RESULTS_DIR)/6_0_shift_edits.tcl w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+        lassign [$inst getLocation] x y
+        puts $out [list cell $name $master $x $y [$inst getOrient]]
+    } elseif {[dict get $before $name] ne $master} {
+        puts $out [list size $name $master]
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [net_pins $net]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+        puts $out [list net $name [$net getSigType] $pins]
+    }
+}
 close $out
 orfs_write_db $::env(RESULTS_DIR)/6_0_shift.odb
