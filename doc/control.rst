@@ -333,15 +333,23 @@ Jacobian row register is the data of jac0 to jac2.
 The three never overlap. The port multiplexer still gives the capture first
 place, then the adaptation, then readback. A request registered by its owner
 in cycle k is on the SRAM pins in cycle k + 1 and its data are valid in cycle
-k + 2. ce is 0 in every cycle without a request, and rd_out is then not
-defined, so each reader takes the data in cycle k + 2 only.
+k + 2. ce is 0 in every cycle without a request.
+
+Each SRAM's clock pin is behind a gate of its own (``u_clock_gate``, a
+``dpd_clock_gate`` in the SRAM wrapper, test enable on scan_en), which is
+opened by the macro's registered ce. The macro is therefore clocked exactly at
+the end of each cycle in which ce is 1, and no edge reaches it with ce at 0.
+Between accesses rd_out holds the word of the last access. No logic may rely
+on it holding. rd_out is valid only in cycle k + 2, and every reader takes it
+in that cycle only.
 
 The capture unit runs on a clock gated by ``dpd_clock_gate`` (test enable on
 scan_en). The gate is open while the unit is in reset, in the trigger cycle,
 while capture_busy is 1, in any cycle with an adaptation or readback request,
 and while any SRAM enable register is 1, so that every request reaches the
-pins and every enable returns to 0 before the gate closes. The SRAM clock
-pins stay on the ungated core clock.
+pins and every enable returns to 0 before the gate closes. Since these enable
+registers also open the SRAM gates, no SRAM gate stays open while the capture
+clock is stopped.
 
 Clock multiplexers
 ------------------

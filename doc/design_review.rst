@@ -9,7 +9,8 @@ its failing case, every one was accepted, and the specification carries its
 fix. None was answered by relaxing a requirement. Later work that changes the
 architecture gets the same review. R12 to R14 come from such a review of the
 frozen outline, the scan clock balance of the two trees and the scan chain
-that joins the feedback and core registers.
+that joins the feedback and core registers. The power recovery and spare
+cells of release 1.1 were reviewed the same way, in the last section.
 
 Findings
 --------
@@ -231,3 +232,237 @@ way.
        window of 2 to 6 stay. A drift of one word either way raises nothing.
      - test=capture_faults (OVERFLOW) and the feedback receiver's unit run
        with fb_clk 2% fast and slow
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of the seven SRAMs and of the registers that load
+only on a configuration word, a coefficient write or a FIFO word, and it puts
+spare cells into the base layers. Its plan was reviewed twice by reading, for
+what breaks at limits, errors and mode changes once these clocks are gated.
+P1 to P5 come from the review of the first version of these changes, and the
+plan carries their fixes. P6 to P13 come from a second review of the changed
+plan and of the design as built so far, worked against run 11 (its timing,
+its power by instance and its placement) and the kit's Liberty. Where the
+design took another fix than the one proposed, the row says what was done and
+why. A figure that release 1.1 has not measured yet is covered by release
+1.1's closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate that opens only on a write or a swap misses the edge that
+       matters. The fabric's weight registers copy the active bank in every
+       cycle, so a gate opened on the accepted swap clocks them at the same
+       edge as the bank, and they keep the old bank. A register with only a
+       synchronous reset never sees the reset through a gate that opens only
+       on a write, so a configuration bit that powers up at 1 stays there.
+     - high
+     - Every register gate's enable includes its unit's reset. The weights'
+       gates open on coef_loaded, the active bank's enable registered once in
+       the fabric, so the weights load in the cycle after every cycle that can
+       change the bank.
+     - gating bench cases swap_pair and reset_no_swap (make gating-tests),
+       which must fail on weights one cycle late and on DAMPING kept through a
+       reset (make gating-tests-faults), and the four-state reset simulation
+       of the gated registers
+   * - P2
+     - One gate per group of SRAMs adds 40 to 60 ps at SS in front of the SRAM
+       clock pins, which were already the latest sinks. That costs skew
+       margin, hold on about 700 SRAM inputs in the 14 um channels and
+       read-path setup. The tree builder also clones no gates.
+     - high
+     - Seven gates, one in each SRAM wrapper (u_clock_gate), each in the place
+       of that macro's leaf buffer. The enable is the macro's registered chip
+       enable, so the gate is open exactly on the access edges and no edge
+       reaches a macro with ce low. The register gates are written in the RTL,
+       one per cluster of at most 32 flip-flops, and placed by the tree stage.
+       The SRAM gate's cell is chosen in P6.
+     - gating bench case sram_readback, which must fail on a gate one cycle
+       late (make gating-tests-faults), and the own skew check and sign-off
+       setup and hold at SS and FF in release 1.1's closing run
+   * - P3
+     - Word gates on the feedback FIFO add a buffer level behind each gate
+       (fan-out limit 32) on most fb_clk registers. That moves the fb_clk and
+       scan_clk arrival on which the shift-mode hold at fb_data (+2.3 ps) and
+       the buffers in front of the fb_data registers depend.
+     - medium
+     - Half-word gates of 29 and 28 flip-flops (g_word[w].u_low_gate and
+       u_high_gate), each in the place of a leaf buffer, with no added level
+       (P9). The fb_data buffers and the scan clock balance are judged after
+       the gating lands.
+     - own skew check in shift mode and sign-off hold in shift mode at FF, in
+       release 1.1's closing run
+   * - P4
+     - The power window holds no capture or iteration, so a gate held open for
+       a whole adaptation scores the same saving, and the IR drop check never
+       sees an adaptation. The SRAM saving rests on the typical-only view's
+       flat clock-pin energy. The target also needs at least 0.51 mW net from
+       the register gates.
+     - medium
+     - Per-access SRAM gating as in P2. ``make adapt-power`` gives power and
+       IR drop over one adaptation, from the trigger to the last shadow-bank
+       write, with the same SRAM figures. The SRAM part of the saving is
+       labelled an estimate, and the specification's power section budgets
+       the register gates.
+     - run 12's power record with both windows (release 1.0: 79.34 and
+       91.89 mW), and sign-off power and ir and make adapt-power in release
+       1.1's closing run
+   * - P5
+     - dont_touch spare flip-flops stop the tree builder and are skipped by
+       global_connect, which leaves their supplies open. Spare flip-flops off
+       the chains break full scan, and spare flip-flops that are not clock
+       sinks change the tree when a later fix uses one.
+     - medium
+     - flow/spare_cells.tcl creates the spares after global placement and
+       before chain stitching. The spare flip-flops are on the chains with D
+       tied and CLK on the core clock, without dont_touch. Only the gates, the
+       clock gate and the tie cells are held, and they are freed around the
+       global_connect after stitching. The count follows the expected fixes
+       (specification, spare cells).
+     - sign-off structure, equiv and lvs, the scan shift simulation, the
+       utilization check and the spare list (make spare-list), in release
+       1.1's closing run
+   * - P6
+     - A gate in the place of a leaf buffer keeps the level but not the delay.
+       At an SRAM clock pin (25.5 fF) ICGx2 takes 68 ps at SS against the
+       replaced BUFx12f's 25 ps, so the macro pins arrive about 43 ps later at
+       SS and 20 ps later at FF. In run 11 the worst SRAM input hold is
+       +8.7 ps at FF and 499 of the 694 SRAM inputs have less than 46 ps, so
+       hold repair would put a few hundred buffers into the channels.
+     - high
+     - The gate cell is chosen by its delay at the pin load. The tree stage
+       makes each SRAM gate an ICGx8DC and stands it beside the pin. At that
+       load it takes 27 ps at SS against the buffer's 25 ps (SRAM_GATE_CELL in
+       flow/backend.mk). Each SRAM pin's latency against its port registers
+       is to be compared with run 11 from release 1.1's closing run.
+     - own skew check at SS and FF (every SRAM clock pin), sign-off hold on the
+       SRAM inputs at FF and the count of hold buffers in the channels, in
+       release 1.1's closing run
+   * - P7
+     - The mutant proofs model the clock gate as open
+       (tests/mutants/clock_gate_open.sv, GCLK = CLK), so the enable is never
+       read. A proof made this way would show any mutant of a gate enable
+       equivalent, such as coef_loaded made combinational (P1's late weights)
+       or the reset term dropped from a CSR enable. With the FIFO storage
+       loading in every cycle, the reference itself would be wrong.
+     - medium
+     - None in the present proofs. The three survivors (9, 91 and 94) lie in
+       the adaptation unit, whose logic the new gates do not enter, so no
+       proof reads a new enable. The rule is adopted for any later proof: a
+       proof of gated logic models the gate, so that a register loads at an
+       edge only if the enable was high in the low phase before it, and a
+       mutant of a gate enable is never closed with the open model.
+     - make mutant-proofs. Mutants of the new enables are judged by sign-off's
+       mutant check, which runs the gating bench as an extra bench.
+   * - P8
+     - Holding the SRAM read data removes the check that every reader takes q
+       only in the cycle after the access. In release 1.0 the fakeram model
+       made rd_out unknown at the next edge with ce low, and the bench's
+       random values failed a late reader. With the gate that edge never
+       reaches the macro, so sample_pair, feedback_pair and entry in the
+       adaptation unit could load several cycles late, and the CSR's
+       slice_word one stage late, with no bench or mutant difference.
+     - medium
+     - :doc:`control` states that rd_out is valid only in the cycle after the
+       access and that no reader may rely on it holding. An own test runs the
+       iteration and the read-back with an SRAM model that scrambles q one
+       cycle after each access.
+     - SRAM read-data scramble test (make sram-scramble-tests)
+   * - P9
+     - The FIFO gates move the fb_clk arrival on which the shift-mode hold
+       rests. In run 11 all 522 fb_clk sinks sit at depth 3. With the 456
+       storage flip-flops taken off the net while the tree is built, the tree
+       is built for 66 sinks, shallower and sized for other loads, and the 16
+       gates (5.94 fF of clock input each) then hang on its upper nets. The
+       pin registers' arrival, and with it the +2.3 ps shift hold at fb_data
+       at FF, changes by an amount not known.
+     - medium
+     - The tree is built for every sink, though not with the gates as sinks
+       as proposed. A register gate's flip-flops join the tree while it is
+       built, so the feedback tree is built for all 522 flip-flops as in
+       release 1.0. Each gate then takes the place of the leaf buffer that
+       drove most of its flip-flops, fed from the same net and placed at
+       their middle, and a leaf buffer left without a load is removed
+       (flow/clock_tree.tcl, flow/post_clock_tree.tcl). The pin registers'
+       fb_clk and scan_clk arrival is to be compared with run 11 (121.7 ps at
+       SS, 76.8 ps at FF) before the fb_data buffers are judged.
+     - own skew check in func and shift at SS and FF, sign-off shift hold at
+       fb_data at FF and the feedback window margins, in release 1.1's
+       closing run
+   * - P10
+     - The plan's two gate rules, read as written, break three cases. A shadow
+       bank that takes the active bank's enable one cycle later loses the old
+       active bank on a swap. A delay flop with a reset stores 0 at the reset
+       edge, so the weights keep the bank from before the reset. The core-side
+       reset of dpd_fb_rx is a core_clk flop, which in an fb_clk gate enable
+       would be an unsynchronized crossing into the gate's latch.
+     - medium
+     - The RTL avoids all three, and the specification's clock gate table
+       gives each enable as built. Only the weights take a delayed enable,
+       through coef_loaded, which has no reset. Both banks' gates open on
+       every configuration word, so a swap exchanges them at one edge. The
+       FIFO gates take feedback_in_reset from the fb_clk side.
+     - gating bench cases swap_pair and reset_no_swap, sign-off crossings and
+       the four-state reset simulation
+   * - P11
+     - Spare flip-flops clocked from the nearest leaf need not be on the
+       free-running core clock. Of run 11's 8,211 flip-flops only 3,916 stay
+       on it in release 1.1, and in the south band the nearest flip-flop is
+       mostly behind a gate or on fb_clk. No spare flip-flop is on fb_clk at
+       the feedback pins.
+     - low
+     - Every spare flip-flop's CLK is on clk, the free-running core clock, so
+       it hangs on a free-running leaf (flow/spare_cells.tcl). No fb_clk
+       spare is added, and that stays open.
+     - the spare list (make spare-list), which gives each spare's cell and
+       location but not its clock net
+   * - P12
+     - The spare clock gate is covered by neither rule. Tied low and held like
+       a combinational spare, it adds a clock sink to the tree when a later
+       fix uses it, and it moves the clock pins of the flip-flops it gates off
+       their leaf, which is the case that P5 fixed for the spare flip-flops.
+       The proposal was to hang its CLK on a free-running leaf now.
+     - low
+     - None. The spare clock gate stays tied and held (flow/spare_cells.tcl),
+       because tied it adds no sink and draws no power now. Using it later
+       moves its clock pin onto a leaf and needs the skew check again. This
+       stays open.
+     - the spare list, and the own skew check of the release that uses it
+   * - P13
+     - The power arithmetic leaves about 1 mW of margin. Run 11's 79.34 mW
+       less the seven clock pins' 18.83 mW leaves 60.51 mW, and the register
+       gates and the SRAM leaf buffers take about 1.5 mW more, for about
+       59.0 mW. The spare flip-flops, which are clock sinks in every cycle at
+       about 1.3 uW each plus their leaf wire, were not counted against that
+       margin.
+     - low
+     - Counted here. The 70 spare flip-flops of the placement trial take
+       about 0.09 mW plus their wire, and the tree without dummy loads drops
+       their 0.22 mW of run 12, so the estimate stays near 59 mW.
+     - the power record of release 1.1's closing run, by class and clock sink
+       group, in both windows
+
+Every finding but P12 was accepted, and P12 has its reason in the row. None
+was answered by relaxing a requirement or the power target. P11 and P12 stay
+open, and P7's rule holds for every later proof.
+
+The second review also worked these cases through without a fault:
+
+- capture during scan, since every gate is open on scan_en and every enable
+  comes from a scan flip-flop
+- a trigger or configuration word at a gate's enable edge
+- a core reset during an SRAM read-back
+- a write or swap in the first cycle after a reset, since each enable ORs the
+  reset term and the command
+- the enable setup of the gates at SS (the worst D-pin slack of a gated group
+  in run 11 is +104 ps, on active_bank from the adaptation unit's state)
+- the FIFO write-pointer decode across a feedback reset and a stopped fb_clk
+- chain balance with the spares created before stitching

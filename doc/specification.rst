@@ -114,12 +114,16 @@ Modes
 
 The block has full scan. After synthesis our own script replaces every
 flip-flop by a scan flip-flop (SDFH), and the chains are stitched by placement
-into eight chains of 1,026 or 1,027 flip-flops. Chain 7 starts with the 522
-fb_clk registers at the south edge and is filled up with the southmost core_clk
-registers, and chains 0 to 6 share the other core_clk registers. SDFH has only
-QN, so a chain of odd length inverts. The clock gates (``dpd_clock_gate``, ICG
-cells) gate the capture and adaptation units when they are idle, and their SE
-pins are driven by scan_en.
+into eight chains of 1,026 or 1,027 flip-flops in release 1.0. From release
+1.1 on the spare flip-flops join them (`Spare cells`_). Chain 7 starts with the
+522 fb_clk registers at the south edge and is filled up with the southmost
+core_clk registers, and chains 0 to 6 share the other core_clk registers. SDFH
+has only QN, so a chain of odd length inverts. The clock gates
+(``dpd_clock_gate``, ICG cells) gate the capture and adaptation units when they
+are idle and, from release 1.1 on, each SRAM clock outside its accesses and the
+registers that load only on a configuration word, a coefficient write or a
+FIFO word (`Clock gates`_). Every gate's SE pin is driven by scan_en, so every
+gate is open in shift mode.
 
 In shift mode both trees carry scan_clk. The feedback tree is built for fb_clk
 and is about 100 ps shorter than the core tree, so the tree stage puts a chain
@@ -335,8 +339,9 @@ Clocking
 Clock gates
 ~~~~~~~~~~~
 
-Every clock gate is a ``dpd_clock_gate`` (one ICGx2 cell) written in the RTL,
-and its test enable is scan_en, so every gate is open in shift mode. The
+Every clock gate is a ``dpd_clock_gate`` written in the RTL (one ICGx2 cell,
+which the tree stage sizes to ICGx8DC at an SRAM and to ICGx5p33DC at a
+register cluster), and its test enable is scan_en, so every gate is open in shift mode. The
 capture and adaptation units each have one gate for the whole unit, open while
 the unit works (:doc:`control`). Besides these, each SRAM clock pin is gated,
 and so are the registers that load only on a configuration word, a
@@ -434,6 +439,188 @@ Power grid
   Signals also stay on M7 and below.
 - The SRAM supply pins on M4 are reached by M5 straps in a macro grid.
 - The strap pitches are set in the power grid script from the IR budget below.
+
+Spare cells
+-----------
+
+From release 1.1 on the base layers carry spare cells, so that a later fix can
+be made in the metal layers alone. The spares stand in islands spread over the
+core, each with the cells for one small fix of any of the usual kinds, and
+close enough together that every placed cell has an island within 20 um.
+``flow/spare_cells.tcl`` creates them after global placement and before the
+scan chains are stitched.
+
+Mix
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Use in a fix
+   * - NAND2x1 (RVT)
+     - 2
+     - a missing term of an enable or decode, an AND with an inverter
+   * - NOR2x1 (RVT)
+     - 2
+     - an OR term, a NOR of two flags
+   * - INVx1 (RVT)
+     - 3
+     - a wrong polarity, a mux's inverted select, the output of an AND or OR
+   * - BUFx2 (RVT)
+     - 1
+     - drive on a long new wire
+   * - AOI21x1, OAI21x1 (RVT)
+     - 1 each
+     - a term under an enable in one cell
+   * - XOR2x2 (RVT)
+     - 1
+     - a conditional inversion, such as a sign or rounding bit
+   * - AO22x1 (RVT)
+     - 1
+     - a two-input mux, with one of the inverters
+   * - SDFHx1 (LVT)
+     - 2
+     - a new register, such as an enable or flag delayed by one cycle
+   * - ICGx1 (LVT)
+     - 1
+     - an enable for new registers, or a replacement clock gate
+   * - TIELOx1 (LVT)
+     - 2
+     - the ties of the spares' inputs
+
+The kit has no MUX2, so the AO22 with an inverter serves as the spare mux. The
+gates are RVT, the netlist's main flavour, and the flip-flops and the clock
+gate are LVT like the netlist's registers and clock gates. A metal-only fix
+can't change a flavour, since the threshold implants are base layers.
+
+Count
+~~~~~
+
+An island is sized from the fixes that a metal-only change to this block is
+likely to need, not from the area. Most of them lie in the units' control: the
+CSR's decode and write enables, the sequencing of capture and adaptation, the
+FIFO flags and the enables of the clock gates. A few lie in the datapath's bit
+handling (a sign, saturation or rounding bit). An island holds one of each of
+these typical fixes at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells
+   * - a control bit (a missing or inverted term of an enable)
+     - NAND2 and INV, or AOI21 or OAI21
+   * - a mux select
+     - AO22 and INV
+   * - an inversion
+     - INV, or XOR2 where it is conditional
+   * - a register (a delayed enable and its data, say)
+     - two SDFH, with the ICG where they load on an enable
+
+A BUF for drive and a second NAND2 and NOR2 for any other small function
+complete the island: twelve gates, the clock gate, two flip-flops and two tie
+cells, 17 cells in 7.992 um of row or 2.158 um².
+
+The number of islands follows from their reach. We cut the core into a lattice
+whose cells have a half diagonal of at most 18 um, which leaves 2 um for an
+island to move to a free spot. A lattice cell outside the pin channels that
+global placement leaves empty gets no island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Size (um)
+     - Lattice
+     - Half diagonal (um)
+     - Islands
+   * - below the SRAM band
+     - 146.3 x 136.0
+     - 7 x 5
+     - 17.2
+     - 32, three corner cells being empty
+   * - each pin channel
+     - 14.0 x 84.6
+     - 1 x 3
+     - 15.7
+     - 3 in each, without flip-flops
+   * - east of the band
+     - 20.6 x 84.6
+     - 1 x 3
+     - 17.5
+     - 3
+
+A placement trial on release 1.0's database, taken through global and
+detailed placement with the spares, gave 44 islands with 730 cells, 70 of them
+flip-flops, in 88.4 um². That is 0.27% of the core, so release 1.0's routed
+utilization of 52.68% would become about 52.95%, plus the clock and hold
+buffers of 70 more sinks and their chain links, inside 53% within one point.
+In the trial every unit had an island within 18 um of each of its cells, and
+the large units had many (u_fabric 20, u_adapt 25). These trial figures stand
+until release 1.1's closing run replaces them.
+
+Islands
+~~~~~~~
+
+- Each island stands at the free 2.16 um bin with the least placed area within
+  2 um of its lattice point, and the search widens by a bin at a time where
+  none is free. A bin is free if rows span it and no hard blockage touches it.
+  The island is four rows of cells, which detailed placement legalizes.
+- The pin channels always get their islands, since the tree stage fills them
+  with the SRAM clock gates and hold buffers. Their islands hold no
+  flip-flops, because no register sits in a channel, so the tree has no leaf
+  there, and a flip-flop would pull one up to 70 um in. A register fix at an
+  SRAM pin takes the flip-flops of the island at the channel's mouth.
+- The script reports each unit's farthest placed cell from an island and
+  stops the flow if one lies beyond 20 um.
+
+Ties and dont_touch
+~~~~~~~~~~~~~~~~~~~
+
+- Each island has two TIELOx1. One ties the 24 inputs of the gates, the other
+  the clock gate's CLK, ENA and SE and the flip-flops' D pins. Both stay under
+  the SDC's fan-out limit of 32. The outputs of the gates and the clock gate
+  are open.
+- The gates, the clock gate and the tie cells are dont_touch, so that
+  optimization neither removes nor resizes them. global_connect skips a
+  dont_touch cell (ODB-0383), so the flow frees every held cell around the
+  global_connect after chain stitching, which gives each spare its VDD and
+  VSS. Later global_connect calls find them connected. The placement check's
+  global_connect frees none, so a spare left without supplies fails there.
+- A fix frees a spare before it connects it.
+- The spare clock gate is tied and held like the gates, so it adds no clock
+  sink and draws no power. A fix that uses it moves its clock pin onto a leaf
+  of the core tree, and the clock pins of the flip-flops it gates onto its
+  output, so the tree's skew check must be run again for that fix.
+
+Flip-flops on the chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each spare flip-flop has D tied, CLK on clk, the free-running core clock, so
+  that the tree builder hangs it on its nearest free-running leaf, and SE on
+  the scan enable net of the nearest scan flip-flop. They are not dont_touch,
+  since a held flip-flop stops the tree builder and the chain stitching.
+- Chain stitching takes them with the other core_clk flip-flops, so full scan
+  holds. In the placement trial the eight chains held 8,281 flip-flops,
+  1,035 or 1,036 each.
+- A fix that uses a spare flip-flop changes neither the tree nor the chains,
+  and its QN goes on driving the next SI.
+- No spare flip-flop is on fb_clk, so a register fix in the feedback domain
+  has none at hand.
+
+Names and list
+~~~~~~~~~~~~~~
+
+- Instances are named by island and kind, such as ``spare_07_nand2_1``,
+  ``spare_07_flop_0``, ``spare_07_icg`` and ``spare_07_tie_gates``. The tie
+  nets are ``spare_07_low_gates`` and ``spare_07_low_clocked``.
+- ``runs/spare_cells.csv`` lists every spare's instance, cell and location in
+  um. ``make spare-list`` writes it with ``scripts/spare_list.tcl`` from the
+  final database, and its first line names the script, the database and the
+  commit built.
+- The layout picture draws the spare cells in red.
 
 Main sizes and margins
 ----------------------
