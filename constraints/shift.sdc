@@ -41,9 +41,16 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 # OTHER PORTS
 # The tester drives and strobes every other port on scan_clk during shift. The
 # functional clocks are then held inputs of the clock muxes.
-set data_inputs [get_ports {core_clk fb_clk cmb_in_data[*] cmb_in_valid cmb_in_flag fb_data[*] fb_valid}]
+set data_inputs [get_ports {core_clk fb_clk cmb_in_data[*] cmb_in_valid cmb_in_flag}]
 set data_outputs [get_ports {cmb_st_data[*] cmb_st_valid dac0_data[*] dac1_data[*] dac2_data[*] dac3_data[*]}]
 set_input_delay {*}$scan_outside -max 500 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
+# The feedback pins keep their functional hold of 300 ps after the strobe. With 0 ps
+# they asked for a hold buffer at each pin register in shift mode (the strobe counts
+# from a core register, and OCV splits the two trees), and those buffers took 200 ps of
+# the functional window's setup side.
+set feedback_inputs [get_ports {fb_data[*] fb_valid}]
+set_input_delay {*}$scan_outside -max 500 $feedback_inputs
+set_input_delay {*}$scan_outside -min 300 $feedback_inputs
 set_output_delay {*}$scan_outside -max 500 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs

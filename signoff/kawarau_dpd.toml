@@ -34,10 +34,16 @@ name = "fakeram_256x128"
 # only. In shift mode the tester drives and strobes them on scan_clk like the
 # north ports, so they get the north ports' 500 ps.
 [[timing.port]]
-name = ["core_clk", "fb_clk", "cmb_in_*", "cmb_st_*", "fb_data*", "fb_valid", "dac*_data*"]
+name = ["core_clk", "fb_clk", "cmb_in_*", "cmb_st_*", "dac*_data*"]
 modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# The feedback pins keep the hold of their functional window, 300 ps after the strobe.
+[[timing.port]]
+name = ["fb_data*", "fb_valid"]
+modes = ["shift"]
+input_ns = [0.3, 0.5]
 
 # CROSSINGS
 [[crossing]]
