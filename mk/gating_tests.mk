@@ -7,7 +7,7 @@ GATING_WORK := build/gating-tests
 GATING_RTL ?= rtl
 GATING_RELEASE ?= 846a997
 
-.PHONY: gating-tests gating-tests-faults
+.PHONY: gating-tests gating-tests-faults sram-scramble-tests sram-scramble-tests-faults
 
 gating-tests:
 	@mkdir -p $(GATING_WORK)
@@ -22,3 +22,17 @@ gating-tests:
 # fail its case. The copies come from the release commit, which the patches are written against.
 gating-tests-faults:
 	@FLOW_HOME=$(FLOW_HOME) tests/gating/faults.sh $(GATING_WORK)/faults $(GATING_RELEASE)
+
+# SRAM READ DATA
+# The SRAM cases of the gating bench and the locked bench's SRAM tests, with a model of
+# the macros that inverts rd_out once its read cycle is over. Gated macro clocks hold
+# rd_out between accesses, so without it a reader that samples late would still pass.
+SCRAMBLE_WORK := build/sram-scramble
+SCRAMBLE_RTL ?= rtl
+
+sram-scramble-tests:
+	@FLOW_HOME=$(FLOW_HOME) tests/sram_scramble/run.sh $(SCRAMBLE_RTL) $(SCRAMBLE_WORK)/work
+
+# Each copy of the RTL in tests/sram_scramble/faults has one reader a cycle late and must fail.
+sram-scramble-tests-faults:
+	@FLOW_HOME=$(FLOW_HOME) tests/sram_scramble/faults.sh $(SCRAMBLE_WORK)/faults

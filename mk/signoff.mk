@@ -40,6 +40,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory gating-tests
+	$(MAKE) --no-print-directory sram-scramble-tests
 
 # LAYOUT PICTURE
 # PICTURE_STAGE names the database, for example 3_place, and PICTURE_RESULTS its folder
@@ -74,6 +75,7 @@ signoff: $(FINAL_RESULTS)/6_final.gds power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(ECO_WORK) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory gating-tests || status=1; \
+	$(MAKE) --no-print-directory sram-scramble-tests || status=1; \
 	$(MAKE) --no-print-directory adapt-power || status=1; \
 	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) lane-table spare-list || status=1; \
 	exit $$status

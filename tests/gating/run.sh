@@ -49,7 +49,8 @@ done
 
 # BUILD
 # Unknown values become random ones, so that a register that no reset or load reaches
-# shows in the random starts. The SRAM outputs are then random while ce is low.
+# shows in the random starts. Between accesses the gated SRAMs hold rd_out, and
+# tests/sram_scramble checks that the readers take it only in the cycle after the access.
 rm -rf "$work/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -j 2 \
     --top-module "$top" -Mdir "$work/obj" tests/gating/$top.sv "$rtl"/*.sv "${models[@]}" \
