@@ -18,8 +18,8 @@ at the specification's targets.
 
 Some limits remain, and the top must allow for them:
 
-- The Liberty views are of func mode only and nominal, without OCV.
-- VDD and VSS are plain pins in the Liberty views, not pg_pin groups.
+- The Liberty views are nominal. OCV derates and clock uncertainty are left
+  to the top, and each view's header gives the figures that sign-off applies.
 - The SRAMs have typical-only views, so figures that rest on them are
   estimates.
 - The IR drop figure rests on an assumed M8 strap pitch of the top
@@ -57,12 +57,14 @@ the repository.
      - the block's own metal, obstructions on via layers, antenna data (the
        kit has no antenna rules)
    * - Liberty
-     - kawarau_dpd_SS.lib, kawarau_dpd_TT.lib, kawarau_dpd_FF.lib
-     - one cell per corner in func mode: setup and hold at every input,
-       clock-to-output at every output, core_clk to each lane clock, and the
-       insertion delays of core_clk and fb_clk
-     - shift mode, OCV derates, clock uncertainty, early clock-to-output and
-       port driving cells (see below)
+     - kawarau_dpd_func_SS.lib to kawarau_dpd_shift_FF.lib
+     - one cell per mode and corner with VDD and VSS as pg_pin groups, to
+       which every signal pin is related. In func mode: setup and hold at
+       every input, clock-to-output at every output, core_clk to each lane
+       clock, and the insertion delays of core_clk and fb_clk. In shift mode:
+       every port against scan_clk, and its insertion delay.
+     - OCV derates, clock uncertainty, early clock-to-output and port driving
+       cells (see below)
    * - netlist
      - kawarau_dpd.v, kawarau_dpd_physical.v
      - the routed netlist with its scan flip-flops and chains, without and
@@ -111,20 +113,24 @@ LEF
 Liberty
 ~~~~~~~
 
-- Read the view of the corner that is being timed, and only that one, in one
-  session. With several corners loaded, the fast view would take the slow
-  clock-to-output.
+- Read the view of the mode and corner that is being timed, and only that
+  one, in one session. With several corners loaded, the fast view would take
+  the slow clock-to-output, and OpenSTA takes a second view of the same cell
+  as another corner of the first.
 - Each view was written by write_timing_model in its own session, with only
-  that corner's cell libraries (the kit's *_SS_nldm, *_TT_nldm or *_FF_nldm
-  files of the L, R and SL flavours, which the platform lists as WC, TC and
-  BC_NLDM_LIB_FILES), the extracted parasitics, and the func SDC
-  without its set_driving_cell and set_load lines. The tool would count the
-  clock port's driving cell into every arc, and add the SDC's 5 fF to every
-  load of the output tables.
+  that corner's cell libraries (the kit's ``*_SS_nldm``, ``*_TT_nldm`` or
+  ``*_FF_nldm`` files of the L, R and SL flavours, which the platform lists
+  as WC, TC and BC_NLDM_LIB_FILES), the extracted parasitics, and the mode's
+  SDC (constraints/func.sdc or constraints/shift.sdc) without its
+  set_driving_cell and set_load lines. The tool would count the clock port's
+  driving cell into every arc, and add the SDC's 5 fF to every load of the
+  output tables.
+- Each file begins with a comment that names its mode, corner, voltage and
+  temperature, and the database, SDC and script it was written from.
 - Input constraints are scalars for an ideal input transition, against the
   clock edge at the block's own clock pin. Output delays are tables of the
   load. The top's driver and wire at each pin add to them.
-- The view defines no lane clocks. Each dac_lclk pin has one
+- The func view defines no lane clocks. Each dac_lclk pin has one
   combinational, negative unate arc from core_clk, so the top propagates
   core_clk through the block and creates each lane clock again on the
   block's pin, for example::
@@ -138,9 +144,28 @@ Liberty
   these pins two edge arcs with a meaningless delay for the transition that
   the inverting path never makes, and the hand-off keeps their real halves
   only.
-- VDD and VSS appear as plain input pins without arcs, as
-  write_timing_model writes them, and not as pg_pin groups. scan_clk,
-  scan_mode and scan_en have no arcs, because the view is of func mode.
+- VDD and VSS are pg_pin groups (primary_power and primary_ground) on the
+  library's voltage map, VDD at the corner's nominal voltage (0.63 V at SS,
+  0.70 V at TT, 0.77 V at FF) and VSS at 0 V. Every signal pin names them
+  as its related_power_pin and related_ground_pin. write_timing_model
+  writes the supplies as plain input pins, and the hand-off rewrites them.
+- In func mode scan_mode and scan_en are held at 0, so they and scan_clk
+  have no arcs.
+- The shift views time every port against scan_clk, as constraints/shift.sdc
+  does: setup and hold at core_rst_n, scan_en, scan_in and the other inputs,
+  clock-to-output at scan_out and the other outputs, and the insertion delay
+  of scan_clk over both trees. scan_mode is held at 1, so core_clk and
+  fb_clk reach no register and the lane clocks stay low, and these pins and
+  scan_mode have no arcs.
+- The shift SDC holds scan_en at 1 as well, but OpenSTA passes no clock edge
+  through a clock gate whose SE is held at 1. Written so from run 11's
+  database, the view had no arcs at scan_in[0] to [2] and at scan_out[0],
+  [2] and [7]. The shift views are therefore written with scan_en free, as
+  the flow's own shift-mode sessions time it, and scan_en has setup and hold
+  against scan_clk at the scan flip-flops and clock gates that it reaches.
+  Of the arcs that both ways give, only the earliest scan_clk insertion
+  moved, because it now includes the gated registers (380.0 ps against
+  388.7 ps at SS).
 - write_timing_model gives the cell the area of its standard cells and
   macros (16,714.9 um² on run 11). The hand-off replaces it with the die's
   area (33,670.3 um²), which the abstract check holds to the database. The
@@ -148,16 +173,36 @@ Liberty
   area, so with them the block's area must be taken from the LEF.
 - The values are nominal at the corner: the views carry no OCV derate and no
   clock uncertainty, and each output has one clock-to-output, the late one.
-  Flat timing of the block with the SDC's 5% derates and uncertainty needs
-  more than the views at the ports, as in the table below. The top must
-  cover these by margin or by flat timing, which is the sign-off of the
-  levels together.
+  The header of each view says so and lists what sign-off applies, as the
+  timer holds the mode's SDC:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Left to the integrator
+       - func views
+       - shift views
+     * - OCV derate on cell and net delays
+       - early 0.95, late 1.05
+       - early 0.95, late 1.05
+     * - OCV derate on the SRAM cells (typical view only)
+       - early 0.90, late 1.10
+       - early 0.90, late 1.10
+     * - clock uncertainty, setup and hold
+       - core_clk and fb_clk 30 ps and 8 ps, each lane clock 8 ps and 8 ps
+       - scan_clk 30 ps and 8 ps
+
+  Flat timing of the block with these derates and uncertainty needs more
+  than the views at the ports, as in the tables below. The top must cover
+  these by margin or by flat timing, which is the sign-off of the levels
+  together.
 - The SRAMs have a typical view only, which every corner reads. Figures that
   involve them, such as the insertion delays to their clock pins, are
   estimates.
 
-What flat timing of run 11 adds to the views, from ``make abstract-check``
-(largest over each group of ports):
+What flat timing of run 11 adds to the func views, from ``make
+abstract-check`` (largest over each group of ports):
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +247,46 @@ by up to 19.5 ps (combiner), 17.2 ps (lanes), 23.0 ps (lane clocks) and
 because the early analysis sees smaller load capacitances. Hold at the top
 must allow for this.
 
+In shift mode, from the views and the check of this release's hand-off
+scripts on run 11's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports, shift mode, run 11
+     - SS
+     - TT
+     - FF
+   * - combiner inputs, setup and hold with derates and uncertainty
+     - +61.4 ps, +39.9 ps
+     - +53.1 ps, +31.5 ps
+     - +48.5 ps, +26.9 ps
+   * - feedback inputs, as above
+     - +62.9 ps, +41.5 ps
+     - +53.9 ps, +32.4 ps
+     - +49.0 ps, +27.3 ps
+   * - reset and scan inputs, as above
+     - +77.8 ps, +39.7 ps
+     - +67.8 ps, +32.8 ps
+     - +62.1 ps, +28.9 ps
+   * - combiner outputs, clock-to-output later and earlier with derates
+     - +27.6 ps, -48.1 ps
+     - +20.9 ps, -35.8 ps
+     - +17.2 ps, -29.3 ps
+   * - lane outputs, as above
+     - +25.1 ps, -44.7 ps
+     - +19.4 ps, -33.8 ps
+     - +16.3 ps, -28.4 ps
+   * - scan outputs, as above
+     - +37.8 ps, -67.2 ps
+     - +28.7 ps, -50.0 ps
+     - +23.6 ps, -41.1 ps
+
+Without derates the earliest clock-to-output of shift mode lies up to
+22.9 ps (combiner), 20.7 ps (lanes) and 31.1 ps (scan outputs) before the
+view's at SS, and 13.4 ps, 12.8 ps and 18.4 ps at FF.
+
 SPEF
 ~~~~
 
@@ -233,9 +318,11 @@ Per-lane skew table
 ``make lane-table`` runs scripts/lane_skew.tcl at SS and FF on the judged
 database with the hand-off's parasitics and writes runs/lane_skew.csv. Its
 first line names the generator, the database (with the run, when HANDOFF_RUN
-gives one), the parasitics and the checkout. After make signoff the
-checkout always shows local changes, because the run itself writes
-signoff/power_sources.toml, runs/signoff.csv (with --record) and the table.
+gives one), the parasitics, the commit and each file that differs from it, as
+``git status --porcelain`` gives them before the table is written. The table
+itself is not listed. After make signoff from a clean checkout the list holds
+only the files that the run changed before the table (runs/signoff.csv with
+--record, and signoff/power_sources.toml if its content moved).
 Each row gives, for one lane and corner, the earliest and latest data edge
 minus the lane clock's falling edge at the pins, midway between early and
 late timing, and the lane clock's arrival after the core_clk edge.
@@ -244,22 +331,56 @@ Abstract check
 ~~~~~~~~~~~~~~
 
 ``make abstract-check`` (named in HANDOFF_CHECKS for make signoff) runs
-scripts/abstract_check.tcl in one session per corner. The LEF is held to the
-database pin by pin (name, direction, use, layer, edge and shape), with
-obstructions on M1 to M7, none on M8 or M9, and none over a pin. Each Liberty
-view is held to flat timing of the database at its corner, with the same SDC
-and without derates or uncertainty as the view is written: setup and hold at
-every input, clock-to-output at every output at the SDC's 5 fF, the lane
-clock arcs and the insertion delays. The tolerance is 2 ps. A missing file,
-section, pin or arc, or a line that the check cannot parse, fails it.
+scripts/abstract_check.tcl in one session per mode and corner, six in all,
+and a single view can be checked with, for example, ``make
+abstract-check-shift-FF``. The LEF is held to the database pin by pin (name,
+direction, use, layer, edge and shape), with obstructions on M1 to M7, none
+on M8 or M9, and none over a pin. Each Liberty view is held to flat timing
+of the database in its mode at its corner, with the mode's SDC and without
+derates or uncertainty as the view is written: setup and hold at every
+input, clock-to-output at every output at the SDC's 5 fF, the lane clock
+arcs and the insertion delays. The tolerance is 2 ps. Every port that the
+mode times must have its arcs, and a pin that the mode holds must have none.
+A missing file, section, pin or arc, or a line that the check cannot parse,
+fails it.
 
-On run 11 the check passed: 248 LEF pins agreed with the database, and at
-each corner 754 Liberty values lay within 0.13 ps of flat timing (0.12 ps at
-TT). ``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check
-on a LEF with dac2_data[7] moved 0.576 um along its edge, a LEF without
-fb_data[3], and an SS view whose rising setup at fb_data[10] is 20 ps larger.
-It is not part of make signoff. On the views of run 11 each bad input gave
-the check's failing verdict (PASS abstract-check-faults).
+The check also holds each view's supplies and header:
+
+- VDD and VSS must be the cell's only pg_pin groups, with pg_type
+  primary_power and primary_ground and their own voltage_name, and the
+  voltage map must give VDD the view's nominal voltage and VSS 0 V.
+- Every signal pin must name VDD as its related_power_pin and VSS as its
+  related_ground_pin.
+- The first comment must name the mode and corner, say that OCV derates
+  and clock uncertainty are left to the integrator, and list exactly the
+  derate and uncertainty lines that the timer holds from the mode's SDC.
+
+In shift mode the check sets scan_en free, as the view is written. There a
+path search from a port had not ended after 15 minutes on run 11's database,
+so the check takes each input's setup and hold from the port's worst slack
+and its arrival from scan_clk, which gives the same figure as the worst
+path.
+
+On run 11's database, with this release's hand-off scripts, the check
+passed: 248 LEF pins agreed with the database, VDD and VSS were pg_pin
+groups related on all 246 signal pins, and each header gave the SDC's 9
+(func) or 4 (shift) derate and uncertainty lines. In func mode 754 Liberty
+values at each corner, and in shift mode 746, lay within 0.13 ps of flat
+timing (0.12 ps at TT).
+
+``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check on
+six bad inputs, each of which must give the check's failing verdict with its
+own mismatch:
+
+- a LEF with dac2_data[7] moved 0.576 um along its edge,
+- a LEF without fb_data[3],
+- a func SS view whose rising setup at fb_data[10] is 20 ps larger,
+- a func SS view in which fb_data[10] has no related_power_pin,
+- a shift SS view whose rising setup at fb_data[10] against scan_clk is
+  20 ps larger,
+- a shift SS view whose header gives scan_clk a setup uncertainty of 0 ps.
+
+It is not part of make signoff.
 
 Physical
 --------
@@ -434,6 +555,10 @@ shift mode. The SRAM clock pins hang on the core_clk register tree.
      - 439.9 ps, 44.7 ps
      -
      - 289.1 ps, 34.9 ps
+   * - scan_clk in shift mode, earliest to latest rising (Liberty view)
+     - 380.0 to 441.3 ps
+     - 294.0 to 340.7 ps
+     - 245.7 to 291.3 ps
 
 The view's figures are nominal. The own script takes each arrival midway
 between early and late timing with the SDC's derates. Both include the SRAM
@@ -570,7 +695,35 @@ Chain i runs from scan_in[i] to scan_out[i]. Every flip-flop is an SDFH with
 only a QN output, so a chain of odd length inverts (chains 3, 6 and 7 in
 run 11). In func mode the budget of scan_in[7] counts from fb_clk, because
 chain 7 starts with the fb_clk flip-flops, and those of every other scan port
-from core_clk. In shift mode they count from scan_clk.
+from core_clk. In shift mode they count from scan_clk, and the shift views
+give them against scan_clk at our pin, nominal and over the ports of each
+group (views written from run 11's database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Shift mode
+     - SS
+     - FF
+   * - core_rst_n, setup and hold
+     - -87.1 to -81.2 ps, 203.8 to 237.5 ps
+     - -88.0 to -78.4 ps, 162.1 to 167.8 ps
+   * - scan_en, setup and hold
+     - 249.0 to 267.4 ps, 295.9 to 297.5 ps
+     - 153.6 to 191.5 ps, 219.8 to 226.0 ps
+   * - scan_in, setup and hold
+     - -274.8 to -160.5 ps, 205.2 to 326.1 ps
+     - -190.3 to -104.5 ps, 137.9 to 218.1 ps
+   * - scan_out, clock-to-output at 5 fF
+     - 571.2 to 756.5 ps
+     - 364.0 to 472.4 ps
+   * - scan_clk, earliest to latest rising at the registers
+     - 380.0 to 441.3 ps
+     - 245.7 to 291.3 ps
+
+scan_mode has no arcs, because it is held through the test, so the top must
+set it before the first shift edge.
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,18 @@
 # OWN CHECKS ON BAD INPUTS
-# Each own check runs once on a copy of the clock tree database, or of the RTL, with a
-# known fault, and must give its own failing verdict. A check that could not run counts
-# as a miss. The database is no prerequisite, so that this target never starts the flow.
+# Each own check runs once on a copy of the clock tree or placed database, or of the
+# RTL, with a known fault, or without its sign-off SPEF, and must give its own failing
+# verdict. A check that could not run counts as a miss. The databases are no
+# prerequisites, so that this target never starts the flow.
 FAULT_DATABASE ?= $(RESULTS)/4_cts.odb
 FAULT_WORK := build/own-faults
 FAULT_LOGS := $(FAULT_WORK)/logs
 OPENROAD_FAULT := FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2
+# The floorplan check reads the flow's settings, so it runs through the flow's make on a
+# copy of the placed database. The recipe names no $(MAKE), so that make -n only prints it.
+FAULT_PLACED_DATABASE ?= $(RESULTS)/3_place.odb
+FAULT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FAULT_WORK)/flow NUM_CORES=2
+FAULT_MAKE := $(MAKE) -s --no-print-directory
 
 .PHONY: own-check-faults
 
@@ -25,6 +32,10 @@ own-check-faults:
 	build reset_xcheck tests/own_faults/csr_ready_unreset.sh $(FAULT_WORK)/rtl && \
 	expect reset_xcheck '^FAIL reset_xcheck: [12] of 2 runs failed$$' '^fb_start_ns=0: UNKNOWN ready ' \
 		env FLOW_HOME=$(FLOW_HOME) RESET_XCHECK_WORK=$(FAULT_WORK)/reset_xcheck scripts/reset_xcheck.sh $(FAULT_WORK)/rtl; \
+	\
+	build reset_xcheck_gate tests/own_faults/setting_gate_unreset.sh $(FAULT_WORK)/rtl_setting_gate && \
+	expect reset_xcheck_gate '^FAIL reset_xcheck: [12] of 2 runs failed$$' '^fb_start_ns=0: UNKNOWN pa_gain ' \
+		env FLOW_HOME=$(FLOW_HOME) RESET_XCHECK_WORK=$(FAULT_WORK)/reset_xcheck_gate scripts/reset_xcheck.sh $(FAULT_WORK)/rtl_setting_gate; \
 	\
 	build scan_shift damage scan_link_tied scan_link_tied.tcl && \
 	expect scan_shift '^FAIL scan_shift: SCAN FAIL, see ' '^CHAIN [0-9]+: no length' \
@@ -54,6 +65,18 @@ own-check-faults:
 	expect lane_skew '^FAIL lane_skew: .*lane 1 data from .* at SS$$' '^FIGURE lane_window_ss_ps ' \
 		env LANE_DATABASE=$(FAULT_WORK)/lane_data_delay.odb LANE_CORNER=SS LANE_TABLE=$(FAULT_WORK)/lane_skew_ss.csv \
 			$(OPENROAD_FAULT) scripts/lane_skew.tcl; \
+	\
+	build own_checks_spef sh -c 'rm -rf $(FAULT_WORK)/no_parasitics && mkdir -p $(FAULT_WORK)/no_parasitics/parasitics && echo "no SPEF in $(FAULT_WORK)/no_parasitics/parasitics"' && \
+	expect own_checks_spef '^FAIL own-checks: no sign-off SPEF for FF ' '^FAIL own-checks: no sign-off SPEF for SS ' \
+		sh -c '$(FAULT_MAKE) own-clock-checks SIGNOFF_OUT=$(FAULT_WORK)/no_parasitics \
+			FINAL_DATABASE=$(FAULT_DATABASE) OWN_CHECK_LOGS=$(FAULT_WORK)/own_checks 2>/dev/null'; \
+	\
+	build check_floorplan env FAULT_DATABASE=$(FAULT_PLACED_DATABASE) FAULT_OUTPUT=$(FAULT_WORK)/placed_core_shrunk.odb \
+		$(OPENROAD_FAULT) tests/own_faults/core_shrunk.tcl && \
+	expect check_floorplan '^Error: check_floorplan.tcl, [0-9]+ check_floorplan: [0-9]+ faults in ' \
+		'^FAIL utilization +[0-9.]+% of [0-9]+ um2 placed before the tree, plan ' \
+		sh -c '$(FAULT_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+			CHECK_DATABASE=$(FAULT_WORK)/placed_core_shrunk.odb 2>/dev/null'; \
 	\
 	if [ -n "$$missed" ]; then echo "FAIL own-check-faults: no failing verdict on a bad input from:$$missed"; exit 1; fi; \
 	echo "PASS own-check-faults"

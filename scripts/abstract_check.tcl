@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] handoff_margins.tcl]
+
 set tolerance_ps 2.0
 set free_layers {M8 M9}
 set obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -255,12 +257,27 @@ proc check_lef {lef faults_name} {
 
 # LIBERTY READER
 # Groups, simple and complex attributes, one statement a line, with lines joined
-# at a trailing backslash. Any other line stops the check.
+# at a trailing backslash. Any other line stops the check. Comments may span lines,
+# and their text is kept in ::liberty_comments.
 proc read_liberty_abstract {path} {
+    set input [open $path]
+    set text [read $input]
+    close $input
+    set ::liberty_comments {}
+    foreach span [lreverse [regexp -all -inline -indices {/\*.*?\*/} $text]] {
+        lassign $span first last
+        set comment [string range $text $first $last]
+        set ::liberty_comments [linsert $::liberty_comments 0 [string range $comment 2 end-2]]
+        set text [string replace $text $first $last [regsub -all {[^\n]} $comment ""]]
+    }
+    if {[string first "/*" $text] >= 0 || [string first "*/" $text] >= 0} {
+        error "[file tail $path] has a comment without its end"
+    }
+
     set stack [list [list root {} {} {}]]
     set number 0
     set pending ""
-    foreach line [file_lines $path] {
+    foreach line [split $text \n] {
         incr number
         if {[regexp {\\\s*$} $line]} {
             append pending [regsub {\\\s*$} $line " "]
@@ -268,7 +285,6 @@ proc read_liberty_abstract {path} {
         }
         set line [string trim "$pending$line"]
         set pending ""
-        set line [string trim [regsub -all {/\*.*?\*/} $line ""]]
         if {$line eq ""} continue
         if {[regexp {^(\w+)\s*\(([^()]*)\)\s*\{$} $line -> type arguments]} {
             lappend stack [list $type [string trim $arguments " \""] {} {}]
@@ -303,6 +319,11 @@ proc children {group type} {
     return [lmap child [lindex $group 3] { if {[lindex $child 0] ne $type} continue; set child }]
 }
 
+proc optional {group name} {
+    set attributes [lindex $group 2]
+    return [expr {[dict exists $attributes $name] ? [dict get $attributes $name] : ""}]
+}
+
 proc attribute {group name} {
     set attributes [lindex $group 2]
     if {![dict exists $attributes $name]} {
@@ -323,14 +344,14 @@ proc numbers {text} {
 
 # Arcs of the cell: {pin {timing_type,related_pin {rise value fall value}}}, with a
 # table as {index values} for delays.
-proc liberty_arcs {path corner} {
+proc liberty_arcs {path mode corner} {
     set libraries [read_liberty_abstract $path]
     if {[llength $libraries] != 1 || [lindex $libraries 0 0] ne "library"} {
         error "[file tail $path] holds no single library group"
     }
     set library [lindex $libraries 0]
-    if {[lindex $library 1] ne "kawarau_dpd_$corner"} {
-        error "[file tail $path] holds library [lindex $library 1], not kawarau_dpd_$corner"
+    if {[lindex $library 1] ne "kawarau_dpd_${mode}_$corner"} {
+        error "[file tail $path] holds library [lindex $library 1], not kawarau_dpd_${mode}_$corner"
     }
     set cells [lmap cell [children $library cell] { if {[lindex $cell 1] ne "kawarau_dpd"} continue; set cell }]
     if {[llength $cells] != 1} {
@@ -338,6 +359,21 @@ proc liberty_arcs {path corner} {
     }
     set cell [lindex $cells 0]
     set ::liberty_area [lindex [numbers [attribute $cell area]] 0]
+
+    # Supplies: the voltage map, the pg_pin groups and each pin's related supplies
+    set maps {}
+    foreach {name value} [lindex $library 2] {
+        if {$name ne "voltage_map"} continue
+        lassign [split $value ,] supply voltage
+        dict set maps [string trim $supply] [lindex [numbers $voltage] 0]
+    }
+    set pg_pins {}
+    foreach pg_pin [children $cell pg_pin] {
+        dict set pg_pins [lindex $pg_pin 1] [list [optional $pg_pin pg_type] [optional $pg_pin voltage_name]]
+    }
+    set ::liberty_supplies [dict create nominal [lindex [numbers [attribute $library nom_voltage]] 0] \
+        maps $maps pg_pins $pg_pins related {}]
+
     set pins [children $cell pin]
     foreach bus [children $cell bus] {
         lappend pins {*}[children $bus pin]
@@ -346,6 +382,7 @@ proc liberty_arcs {path corner} {
     foreach pin $pins {
         set name [lindex $pin 1]
         dict set arcs $name {}
+        dict set ::liberty_supplies related $name [list [optional $pin related_power_pin] [optional $pin related_ground_pin]]
         foreach timing [children $pin timing] {
             set type [attribute $timing timing_type]
             # The insertion delays of the clock pins relate to no other pin.
@@ -407,7 +444,7 @@ proc read_corner_libraries {corner} {
 
 # The views are written without the port driving cells, so the flat design is
 # timed without them too.
-proc read_constraints {sdc copy} {
+proc read_constraints {sdc copy mode} {
     set kept [lmap line [file_lines $sdc] { if {[regexp {^\s*set_driving_cell\s} $line]} continue; set line }]
     set output [open $copy w]
     puts $output [join $kept \n]
@@ -415,6 +452,11 @@ proc read_constraints {sdc copy} {
     set ::clock_tree_built 1
     read_sdc $copy
     set_propagated_clock [all_clocks]
+    # As in the view: OpenSTA passes no clock edge through a clock gate whose SE is
+    # held at 1, so scan_en is set free in shift mode.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
 }
 
 proc clock_of_port {port} {
@@ -434,6 +476,9 @@ proc clock_of_port {port} {
 # arrival that the SDC gave the port, on a path of one period between edges of
 # the same clock.
 proc flat_constraint {port transition side clock} {
+    if {$::mode eq "shift"} {
+        return [port_constraint $port $transition $side $clock]
+    }
     set ends [sta::find_timing_paths -${transition}_from [get_ports $port] -path_delay $side]
     if {[llength $ends] == 0} {
         error "no $side path from $port"
@@ -450,6 +495,36 @@ proc flat_constraint {port transition side clock} {
         set value [expr {$port_arrival - [$end slack]}]
     }
     return [sta::time_sta_ui $value]
+}
+
+# In shift mode a path search from a port (find_timing_paths or report_checks -from)
+# had not ended after 15 minutes on run 11's database. The same figure is taken from
+# the port's own worst slack and its arrival, which must be from the one clock.
+proc port_constraint {port transition side clock} {
+    set slack [get_property [get_ports $port] slack_${side}_$transition]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} {
+        error "no $side path from $port"
+    }
+    set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+    set arrivals {}
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> name mark]} continue
+        if {$name ne [get_name $clock] || $mark ne "^"} {
+            error "$port has a $side arrival from the $mark edge of $name, not only from [get_name $clock]"
+        }
+        lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
+    if {[llength $arrivals] != 1} {
+        error "$port has [llength $arrivals] $side arrivals from [get_name $clock], not 1"
+    }
+    set arrival [lindex $arrivals 0]
+    if {$side eq "max"} {
+        return [expr {[sta::time_sta_ui [$clock period]] - $slack - $arrival}]
+    }
+    return [expr {$arrival - $slack}]
 }
 
 # Latest (max) or earliest (min) arrival of a transition at a port, counted from
@@ -546,16 +621,32 @@ proc flat_figures {arcs side_of} {
 }
 
 # REQUIRED ARCS
-proc required_arcs {arcs faults_name} {
-    upvar 1 $faults_name faults
-    set groups {
-        {cmb_in_data[*] cmb_in_valid cmb_in_flag} {setup_rising,core_clk hold_rising,core_clk}
-        {fb_data[*] fb_valid} {setup_rising,fb_clk hold_rising,fb_clk}
-        {cmb_st_data[*] cmb_st_valid} {rising_edge,core_clk}
-        {dac0_data[*] dac1_data[*] dac2_data[*] dac3_data[*]} {rising_edge,core_clk}
+# Arcs that each mode's view must have, and the pins that the mode holds, which
+# must have none
+set required {
+    func {
+        {cmb_in_data[*] cmb_in_valid cmb_in_flag core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+            {setup_rising,core_clk hold_rising,core_clk}
+        {fb_data[*] fb_valid scan_in[7]} {setup_rising,fb_clk hold_rising,fb_clk}
+        {cmb_st_data[*] cmb_st_valid scan_out[*] dac0_data[*] dac1_data[*] dac2_data[*] dac3_data[*]} {rising_edge,core_clk}
         {dac_lclk[*]} {combinational,core_clk}
+        {core_clk fb_clk} {min_clock_tree_path, max_clock_tree_path,}
     }
-    foreach {patterns kinds} $groups {
+    shift {
+        {cmb_in_data[*] cmb_in_valid cmb_in_flag fb_data[*] fb_valid core_rst_n scan_in[*] scan_en}
+            {setup_rising,scan_clk hold_rising,scan_clk}
+        {cmb_st_data[*] cmb_st_valid scan_out[*] dac0_data[*] dac1_data[*] dac2_data[*] dac3_data[*]} {rising_edge,scan_clk}
+        {scan_clk} {min_clock_tree_path, max_clock_tree_path,}
+    }
+}
+set held {
+    func {scan_clk scan_mode scan_en}
+    shift {core_clk fb_clk scan_mode dac_lclk[*]}
+}
+
+proc required_arcs {arcs mode faults_name} {
+    upvar 1 $faults_name faults
+    foreach {patterns kinds} [dict get $::required $mode] {
         foreach port [get_ports $patterns] {
             set name [get_full_name $port]
             foreach kind $kinds {
@@ -565,17 +656,117 @@ proc required_arcs {arcs faults_name} {
                 }
                 foreach transition {rise fall} {
                     if {![dict exists $arcs $name $kind $transition]} {
-                        lappend faults "$name has no $transition [join [split $kind ,] " "] arc in the Liberty"
+                        lappend faults "$name has no $transition [string trim [join [split $kind ,] " "]] arc in the Liberty"
                     }
                 }
             }
         }
     }
+    foreach port [get_ports [dict get $::held $mode]] {
+        set name [get_full_name $port]
+        if {[dict exists $arcs $name] && [dict size [dict get $arcs $name]] > 0} {
+            lappend faults "$name has an arc in $mode mode, which holds it"
+        }
+    }
     foreach port [get_ports *] {
-        if {![dict exists $arcs [get_full_name $port]] && [get_full_name $port] ni {VDD VSS}} {
+        if {![dict exists $arcs [get_full_name $port]] && [get_full_name $port] ni [supply_ports]} {
             lappend faults "port [get_full_name $port] has no pin in the Liberty"
         }
     }
+}
+
+# SUPPLIES
+proc supply_ports {} {
+    set found {POWER {} GROUND {}}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set type [$bterm getSigType]
+        if {[dict exists $found $type]} {
+            dict lappend found $type [$bterm getName]
+        }
+    }
+    dict for {type names} $found {
+        if {[llength $names] != 1} {
+            error "the database has [llength $names] $type pins, not 1"
+        }
+    }
+    return [list [dict get $found POWER] [dict get $found GROUND]]
+}
+
+# VDD and VSS must be the cell's only pg_pin groups, on the library's voltage map at
+# the view's nominal voltage and 0 V, and every signal pin must relate to both.
+proc check_supplies {arcs faults_name} {
+    upvar 1 $faults_name faults
+    lassign [supply_ports] power ground
+    set nominal [dict get $::liberty_supplies nominal]
+    set maps [dict get $::liberty_supplies maps]
+    set pg_pins [dict get $::liberty_supplies pg_pins]
+    foreach {supply type voltage} [list $power primary_power $nominal $ground primary_ground 0] {
+        if {![dict exists $pg_pins $supply]} {
+            lappend faults "$supply is no pg_pin group in the Liberty"
+        } elseif {[dict get $pg_pins $supply] ne [list $type $supply]} {
+            lappend faults "pg_pin $supply has pg_type and voltage_name '[dict get $pg_pins $supply]', not '$type $supply'"
+        }
+        if {![dict exists $maps $supply]} {
+            lappend faults "the Liberty's voltage map has no $supply"
+        } elseif {abs([dict get $maps $supply] - $voltage) > 1e-6} {
+            lappend faults "the voltage map gives $supply [dict get $maps $supply] V, not $voltage V"
+        }
+        if {[dict exists $arcs $supply]} {
+            lappend faults "$supply is a signal pin in the Liberty"
+        }
+    }
+    foreach supply [dict keys $pg_pins] {
+        if {$supply ni [list $power $ground]} {
+            lappend faults "pg_pin $supply is not a supply of the database"
+        }
+    }
+    set related 0
+    dict for {pin supplies} [dict get $::liberty_supplies related] {
+        foreach name {related_power_pin related_ground_pin} found $supplies want [list $power $ground] {
+            if {$found eq ""} {
+                lappend faults "$pin has no $name"
+            } elseif {$found ne $want} {
+                lappend faults "$pin has $name $found, not $want"
+            }
+        }
+        incr related
+    }
+    puts [format "NOTE Liberty supplies: pg_pin %s at %g V and %s at 0 V, related on %d signal pins" $power $nominal $ground $related]
+}
+
+# HEADER
+# The view's first comment must name its mode and corner, leave derates and clock
+# uncertainty to the integrator, and give exactly the figures that the SDC sets.
+proc check_header {mode corner margins faults_name} {
+    upvar 1 $faults_name faults
+    if {[llength $::liberty_comments] == 0} {
+        lappend faults "the Liberty has no header comment"
+        return
+    }
+    set header [lindex $::liberty_comments 0]
+    set text [regsub -all {\s+} $header " "]
+    foreach statement [list "kawarau_dpd in $mode mode at $corner " \
+            "Every arc is nominal. OCV derates and clock uncertainty are left to the integrator."] {
+        if {[string first $statement $text] < 0} {
+            lappend faults "the Liberty header does not say '[string trim $statement]'"
+        }
+    }
+    set stated [lmap line [split $header \n] {
+        set line [string trim $line]
+        if {![regexp {^(OCV derate|clock uncertainty) } $line]} continue
+        set line
+    }]
+    foreach margin $margins {
+        if {$margin ni $stated} {
+            lappend faults "the Liberty header leaves out '$margin'"
+        }
+    }
+    foreach line $stated {
+        if {$line ni $margins} {
+            lappend faults "the Liberty header gives '$line', which the SDC does not set"
+        }
+    }
+    puts "NOTE Liberty header: [llength $stated] derate and uncertainty lines, as the SDC sets"
 }
 
 proc port_group {pin} {
@@ -597,9 +788,10 @@ proc widen {gaps_name gap value pin} {
     }
 }
 
-proc check_liberty {path arcs corner faults_name} {
+proc check_liberty {path arcs mode corner faults_name} {
     upvar 1 $faults_name faults
-    required_arcs $arcs faults
+    required_arcs $arcs $mode faults
+    check_supplies $arcs faults
 
     # The top takes the block's area from the view, which must be the die's.
     set block [ord::get_db_block]
@@ -612,11 +804,13 @@ proc check_liberty {path arcs corner faults_name} {
 
     # The timer must read the view as it stands.
     read_liberty $path
-    if {[llength [get_lib_cells -quiet kawarau_dpd_$corner/kawarau_dpd]] != 1} {
+    if {[llength [get_lib_cells -quiet kawarau_dpd_${mode}_$corner/kawarau_dpd]] != 1} {
         error "OpenSTA finds no cell kawarau_dpd in [file tail $path]"
     }
 
-    read_constraints [readable ABSTRACT_SDC] [setting ABSTRACT_WORK]/check_$corner.sdc
+    set work [setting ABSTRACT_WORK]
+    read_constraints [readable ABSTRACT_SDC] $work/check_${mode}_$corner.sdc $mode
+    check_header $mode $corner [signoff_margins $work/check_${mode}_$corner.written.sdc] faults
 
     # With the SDC's derates and uncertainty first, for the figures that the
     # views leave out, then nominal, as write_timing_model writes them.
@@ -664,19 +858,19 @@ proc check_liberty {path arcs corner faults_name} {
             widen gaps nominal_early [expr {$view - [dict get $nominal_early $key]}] $pin
         }
     }
-    puts [format "NOTE Liberty %s: %d values compared, largest difference %.2f ps" $corner $compared $worst]
+    puts [format "NOTE Liberty %s %s: %d values compared, largest difference %.2f ps" $mode $corner $compared $worst]
     # What the nominal, single-valued view leaves out, by group of ports
     dict for {group found} $gaps {
         if {[dict exists $found setup_rising]} {
-            puts [format "NOTE %s %s: with derates and uncertainty, up to %.1f ps more setup and %.1f ps more hold than the view" \
-                $corner $group [dict get $found setup_rising] [dict get $found hold_rising]]
+            puts [format "NOTE %s %s %s: with derates and uncertainty, up to %.1f ps more setup and %.1f ps more hold than the view" \
+                $mode $corner $group [dict get $found setup_rising] [dict get $found hold_rising]]
         }
         if {[dict exists $found late]} {
-            puts [format "NOTE %s %s: with derates, clock-to-output up to %.1f ps later and %.1f ps earlier than the view, and without them the earliest is %.1f ps before it" \
-                $corner $group [dict get $found late] [dict get $found early] [dict get $found nominal_early]]
+            puts [format "NOTE %s %s %s: with derates, clock-to-output up to %.1f ps later and %.1f ps earlier than the view, and without them the earliest is %.1f ps before it" \
+                $mode $corner $group [dict get $found late] [dict get $found early] [dict get $found nominal_early]]
         }
     }
-    puts [format "FIGURE abstract_liberty_difference_%s_ps %.2f" [string tolower $corner] [expr {abs($worst)}]]
+    puts [format "FIGURE abstract_liberty_difference_%s_%s_ps %.2f" $mode [string tolower $corner] [expr {abs($worst)}]]
     return $compared
 }
 
@@ -687,6 +881,10 @@ proc check {} {
         error "ABSTRACT_CORNER is $corner, not SS, TT or FF"
     }
     set database [readable ABSTRACT_DATABASE]
+    set ::mode [setting ABSTRACT_MODE]
+    if {$::mode ni {func shift}} {
+        error "ABSTRACT_MODE is $::mode, not func or shift"
+    }
     set lef [expr {[info exists ::env(ABSTRACT_LEF)] ? [readable ABSTRACT_LEF] : ""}]
     set liberty [expr {[info exists ::env(ABSTRACT_LIBERTY)] ? [readable ABSTRACT_LIBERTY] : ""}]
     if {$lef eq "" && $liberty eq ""} {
@@ -699,7 +897,7 @@ proc check {} {
         set lef_view [read_lef_abstract $lef]
     }
     if {$liberty ne ""} {
-        set arcs [liberty_arcs $liberty $corner]
+        set arcs [liberty_arcs $liberty $::mode $corner]
         suppress_message STA 1212
         read_corner_libraries $corner
     }
@@ -712,7 +910,7 @@ proc check {} {
     if {$liberty ne ""} {
         read_spef [readable ABSTRACT_SPEF]
         file mkdir [setting ABSTRACT_WORK]
-        check_liberty $liberty $arcs $corner faults
+        check_liberty $liberty $arcs $::mode $corner faults
     }
     return $faults
 }
@@ -726,6 +924,6 @@ if {[llength $faults] > 0} {
         puts "MISMATCH $fault"
     }
     set count [expr {[llength $faults] == 1 ? "1 mismatch" : "[llength $faults] mismatches"}]
-    fail "$count between the views and the database at $env(ABSTRACT_CORNER), such as [lindex $faults 0]"
+    fail "$count between the views and the database in $env(ABSTRACT_MODE) mode at $env(ABSTRACT_CORNER), such as [lindex $faults 0]"
 }
 puts "PASS abstract_check"
