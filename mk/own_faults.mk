@@ -78,5 +78,11 @@ own-check-faults:
 		sh -c '$(FAULT_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 			CHECK_DATABASE=$(FAULT_WORK)/placed_core_shrunk.odb 2>/dev/null'; \
 	\
+	build sram_clock env FAULT_DATABASE=$(FINAL_DATABASE) FAULT_OUTPUT=$(FAULT_WORK)/sram_gate_bypass.odb \
+		$(OPENROAD_FAULT) tests/own_faults/sram_gate_bypass.tcl && \
+	expect sram_clock '^FAIL sram_clock: .*u_jac1 has no clock gate in front of its clk pin.* at SS$$' '^FIGURE sram_clock_pin_latest_ss_ps ' \
+		env SRAM_DATABASE=$(FAULT_WORK)/sram_gate_bypass.odb SRAM_CORNER=SS SRAM_SPEF=$(FINAL_RESULTS)/6_final.spef \
+			$(OPENROAD_FAULT) scripts/sram_clock.tcl; \
+	\
 	if [ -n "$$missed" ]; then echo "FAIL own-check-faults: no failing verdict on a bad input from:$$missed"; exit 1; fi; \
 	echo "PASS own-check-faults"

@@ -102,6 +102,7 @@ own-checks: $(FINAL_RESULTS)/6_final.gds
 	run utilization env UTILIZATION_DATABASE=$(FINAL_DATABASE) UTILIZATION_TARGET_PCT=53 UTILIZATION_TOLERANCE_PCT=1 $(OPENROAD_OWN) scripts/utilization.tcl; \
 	run latency env LATENCY_DATABASE=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/latency_check.tcl; \
 	$(OWN_MAKE) own-clock-checks || status=1; \
+	$(OWN_MAKE) sram-clock || status=1; \
 	exit $$status
 
 # CLOCK CHECKS ON THE SIGN-OFF EXTRACTION
@@ -121,5 +122,22 @@ own-clock-checks:
 		run clock_skew_$$corner env SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner SKEW_SPEF=$$spef $(OPENROAD_OWN) scripts/clock_skew.tcl; \
 		run clock_skew_shift_$$corner env SKEW_MODE=shift SKEW_DATABASE=$(FINAL_DATABASE) SKEW_CORNER=$$corner SKEW_SPEF=$$spef $(OPENROAD_OWN) scripts/clock_skew.tcl; \
 		run lane_skew_$$corner env LANE_DATABASE=$(FINAL_DATABASE) LANE_CORNER=$$corner LANE_TABLE=$(OWN_CHECK_LOGS)/lane_skew_$$corner.csv LANE_SPEF=$$spef $(OPENROAD_OWN) scripts/lane_skew.tcl; \
+	done; \
+	exit $$status
+
+# SRAM CLOCKS
+# Each SRAM's clk pin against its port registers, its gate's enable checks and its
+# min_period, on the sign-off extraction at both corners. A SPEF that is missing or
+# older than the database fails, as in own-clock-checks.
+.PHONY: sram-clock
+sram-clock:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	@status=0; \
+	$(OWN_RUN) \
+	for corner in SS FF; do \
+		spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+		if [ ! -r $$spef ]; then echo "FAIL sram-clock: no sign-off SPEF for $$corner ($$spef)"; status=1; continue; fi; \
+		if [ $$spef -ot $(FINAL_DATABASE) ]; then echo "FAIL sram-clock: the sign-off SPEF for $$corner ($$spef) is older than $(FINAL_DATABASE)"; status=1; continue; fi; \
+		run sram_clock_$$corner env SRAM_DATABASE=$(FINAL_DATABASE) SRAM_CORNER=$$corner SRAM_SPEF=$$spef $(OPENROAD_OWN) scripts/sram_clock.tcl; \
 	done; \
 	exit $$status
