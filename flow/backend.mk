@@ -29,6 +29,7 @@ export LANE_DATA_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export LANE_DELAY_CELL = HB3xp67_ASAP7_75t_SL
 export LANE_FORWARD_CELL = NOR2x1_ASAP7_75t_SL
 export LANE_CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export LANE_BIT_MAX_DISTANCE_UM = 5
 
 # Scan clock balance: the delay chain on the feedback mux's scan_clk input
 export SCAN_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL

@@ -29,6 +29,35 @@ proc place_beside_port {mux_name port_name} {
 }
 place_beside_port u_core_clock_mux core_clk
 place_beside_port u_fb_clock_mux fb_clk
+
+# LANE BITS AT THEIR PINS
+# The placer can pull a lane register and its data inverter away from the port buffer
+# along the scan chain and the scan enable tree. In run 13's placement the register and
+# inverter of dac2_data[14] stood 16 um north of the port buffer, and that bit reached
+# its pin 10 ps after the lane's other bits at SS. A register or inverter more than
+# LANE_BIT_MAX_DISTANCE_UM from its port buffer is set beside it, in the buffer's row,
+# before legalization.
+proc place_lane_bits {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set limit [expr {$::env(LANE_BIT_MAX_DISTANCE_UM) * $micron}]
+    set moved 0
+    dict for {lane cells} [lane_cells] {
+        foreach register [dict get $cells registers] inverter [dict get $cells inverters] \
+            buffer [dict get $cells buffers] {
+            lassign [$buffer getLocation] x y
+            foreach inst [list $register $inverter] offset {2.4 0.8} {
+                lassign [$inst getLocation] inst_x inst_y
+                if {abs($inst_x - $x) + abs($inst_y - $y) <= $limit} continue
+                $inst setLocation [expr {$x - round($offset * $micron)}] $y
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+    utl::info FLW 978 "$moved lane cells moved beside their port buffers"
+}
+place_lane_bits
 detailed_placement
 set ::clock_muxes {}
 foreach inst [$block getInsts] {
