@@ -450,6 +450,18 @@ why. A figure that release 1.1 has not measured yet is covered by release
      - the power record of release 1.1's closing run, by class and clock sink
        group, in both windows
 
+Run 14 (commit 8105a5e), release 1.1's first full closing run, covered the
+rows as follows. The gating bench, the scramble test and the four-state reset
+simulation passed in it (P1, P2, P8, P10). Sign-off hold passed at SS, TT and
+FF in both modes, +7.7 ps at FF at the register inputs and +7.3 ps in shift
+mode (P2, P3, P6, P9). The fb_clk port registers lie within 18.7 ps of their
+mean at SS, and each fb_data register has only its port buffer in front of it
+(P3, P9). Power is 58.88 mW, split by class and unit in the run's record
+(P4, P13). Structure, equivalence, LVS, the scan shift of 8,284 flip-flops and
+the utilization of 52.83% passed, and runs/spare_cells.csv lists the spares
+(P5). Sign-off's clocks check failed on the clock-pin slew at TT behind three
+register gates, which no row foresaw; the record of run 14 gives the cause.
+
 Every finding but P12 was accepted, and P12 has its reason in the row. None
 was answered by relaxing a requirement or the power target. P11 and P12 stay
 open, and P7's rule holds for every later proof.

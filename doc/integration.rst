@@ -13,8 +13,16 @@ Every figure below names the run it comes from. They are from run 11
 clean checkout". That run built the block from a clean checkout through the
 ECO stage, and the sign-off command gave SIGNOFF PASS on its routed database.
 Our own checks passed on the same database, and the hand-off views, their
-abstract check and the lane table were made from it. The block is signed off
+abstract check and the lane table were made from it. Release 1.0 is signed off
 at the specification's targets.
+
+Release 1.1 (clock gates and spare cells) is not signed off yet: its closing
+run, run 14 (commit 8105a5e), failed sign-off on the clock-pin slew at the
+typical corner behind three register clock gates. These notes keep release
+1.0's figures until release 1.1 passes. Where release 1.1 changes what the top
+sees, the specification and run 14's record give it: the feedback inputs'
+shift-mode hold of 300 ps after the strobe, the Liberty views' supply pins and
+shift-mode views, and the later SRAM clock pins behind their gates.
 
 Some limits remain, and the top must allow for them:
 

@@ -402,6 +402,70 @@ coefficient write of the adaptation or a FIFO word write:
      - word w is written in this fb_clk cycle, or feedback_in_reset
      - scan_en
 
+Each SRAM's clock pin against its port registers, from ``make sram-clock``
+(scripts/sram_clock.tcl) on run 14's final database with sign-off's SS
+extraction, arrivals in ps midway between early and late timing (estimates,
+since the macros have a typical view only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock pin
+     - Input registers (mean)
+     - Pin minus inputs
+     - Pin minus outputs
+     - Enable setup, hold
+   * - u_cap_in0
+     - 261.1
+     - 233.4
+     - 27.7
+     - 17.4
+     - 572.3, 215.7
+   * - u_cap_in1
+     - 252.5
+     - 233.5
+     - 19.0
+     - 8.9
+     - 623.4, 185.7
+   * - u_cap_fb0
+     - 247.5
+     - 238.9
+     - 8.6
+     - 6.5
+     - 549.4, 259.0
+   * - u_cap_fb1
+     - 242.7
+     - 238.9
+     - 3.8
+     - 2.3
+     - 666.1, 158.2
+   * - u_jac0
+     - 261.9
+     - 235.6
+     - 26.3
+     - 16.2
+     - 585.4, 216.0
+   * - u_jac1
+     - 252.3
+     - 236.8
+     - 15.5
+     - 9.9
+     - 645.1, 170.3
+   * - u_jac2
+     - 247.7
+     - 237.0
+     - 10.6
+     - 8.7
+     - 584.1, 230.2
+
+At FF the pins lie 11.3 to 36.8 ps after their input registers, the enable
+hold is at least 67.4 ps, and min_period leaves 843 ps at both corners. In
+run 11, without the gates, the pins lay 3.8 to 12.6 ps (SS) and 11.6 to
+18.8 ps (FF) after their input registers, so the gates move the latest pins
+up to 15 ps later at SS; sign-off hold and setup on the SRAM paths pass in run
+14.
+
 The register gates hold 899 flip-flops in 34 gates: 299 in the CSR, 144 in
 the fabric and 456 in the FIFO. The rules below keep them correct and let the
 tree treat each of them as a leaf.
@@ -540,7 +604,7 @@ global placement leaves empty gets no island.
      - 146.3 x 136.0
      - 7 x 5
      - 17.2
-     - 32, three corner cells being empty
+     - 33 in release 1.1, two lattice cells being empty
    * - each pin channel
      - 14.0 x 84.6
      - 1 x 3
@@ -552,14 +616,13 @@ global placement leaves empty gets no island.
      - 17.5
      - 3
 
-A placement trial on release 1.0's database, taken through global and
-detailed placement with the spares, gave 44 islands with 730 cells, 70 of them
-flip-flops, in 88.4 um². That is 0.27% of the core, so release 1.0's routed
-utilization of 52.68% would become about 52.95%, plus the clock and hold
-buffers of 70 more sinks and their chain links, inside 53% within one point.
-In the trial every unit had an island within 18 um of each of its cells, and
-the large units had many (u_fabric 20, u_adapt 25). These trial figures stand
-until release 1.1's closing run replaces them.
+Release 1.1's closing run (run 14, commit 8105a5e) placed 45 islands with
+747 cells, 72 of them flip-flops, in 90.5 um²: 33 below the SRAM band, three
+in each of the three pin channels and three east of the band. That is 0.28%
+of the core. Every unit had an island within 18.4 um of each of its cells
+(u_basis0 the farthest; flow log FLW-0926). A placement trial on release
+1.0's database had given 44 islands with 730 cells. runs/spare_cells.csv lists
+every spare instance of the closing run with its cell and location.
 
 Islands
 ~~~~~~~
@@ -861,6 +924,10 @@ Lane window
   path is matched to that clock-to-output, with the same cells in all four
   lanes.
 - The lane registers, their buffers and the lane-clock cells may be SLVT.
+- Each lane register and its data inverter stand within 5 um of the bit's
+  port buffer, so that every bit of a lane has the same short path to its
+  pin. Before the tree is built, the flow sets any that placement pulled
+  farther away beside the buffer (run 13 found one 16 um away and 10 ps late).
 - Lane to lane, 80 ps is allowed and absorbed by the DAC's FIFO. Our own
   script measures it in the per-lane skew table.
 

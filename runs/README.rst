@@ -125,3 +125,24 @@ noted; a dash means the stage did not produce the figure.
      - -
      - -
      - 79.34 mW in the workload, 91.89 mW in an adaptation (estimates)
+   * - :doc:`13-lane-bit`
+     - 9623ef6
+     - fresh clone through routing and the ECO stage's repair; stopped for a
+       lane bit 10 ps late at the tree stage (fixed in 8105a5e)
+     - +10.7 (flow's extraction)
+     - 0
+     - -2.2 at FF before the ECO
+     - 0
+     - 0
+     - 32,269 core
+   * - :doc:`14-release-1-1`
+     - 8105a5e
+     - fresh clone to GDS, ECO, whole sign-off, own checks and hand-off in
+       one make run: SIGNOFF FAIL on clock-pin slew at TT (63.8 ps, limit
+       60), every other check passing; power 58.88 mW
+     - +7.1 (sign-off, lanes at SS)
+     - 0
+     - +5.7, lanes at SS
+     - 0
+     - 0
+     - 32,269 core

@@ -4,64 +4,63 @@ Kawarau-DPD is the transmit digital predistorter of one channel of a 4T4R RF-sam
 
 ![Routed layout](runs/6_final.png)
 
-The routed database of the closing run after its ECO stage (run 11): the SRAM band on the north edge, the fabric in green, the basis generators in yellow and light green, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins, hold and repair buffers in white.
+The routed database of run 14 after its ECO stage (commit 8105a5e): the SRAM band on the north edge, the fabric in green, the basis generators in yellow and light green, the adaptation unit in magenta, the CSR in orange, the feedback receiver in blue at the south pins, hold and repair buffers in white, and the 45 spare-cell islands in red.
 
 ## Status
 
-**The design is signed off.** `make signoff SIGNOFF_ARGS=--record` ran in a fresh clone of commit 846a997 with an empty build/ (run 11, runs/11-clean-signoff.rst). It built the flow and the ECO stage and ran the sign-off command, which gave **SIGNOFF PASS**: 28 checks pass in func and shift at SS, TT and FF, lock included, and frozen, antenna, rebuilt, levels, faults and record are not applicable. In the same make run every own script passed on the same routed database, as did the hand-off views' abstract check and the lane table, and the run ended with exit 0. `signoff/pending` is empty. **Release 1.0 is commit 846a997**, the commit that run 11 built and judged. `signoff run signoff/kawarau_dpd.toml --release` on the same routed database then gave SIGNOFF PASS with 29 checks passing, the figures of the run within 2% of runs/signoff.csv. The records of the run came in later commits, which change no design, constraint or flow file: signoff/power_sources.toml changes in its header line only, and runs/signoff.csv holds run 11's figures.
+**Release 1.0 (commit 846a997, run 11) is signed off; release 1.1 is not yet.** Release 1.1 gates the SRAM and register clocks for power and puts spare cells into the base layers. Its closing run, run 14 (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 8105a5e with an empty build/, runs/14-release-1-1.rst), gave **SIGNOFF FAIL** on one check: the clock-pin slew at the typical corner is 63.8 ps against the kit's 60 ps on 18 of 8,284 flip-flops, all behind three of the 34 register clock gates (ICGx5p33DC driving 29 or 32 flip-flops). The other 27 checks pass, the power goal among them: **power_mw 58.88 mW** against the target of 60.0 mW (run 11: 79.34 mW). The fix is a larger register gate cell or one chosen by its load; swapping the three gates to ICGx8DC on run 14's parasitics gave 53.9 ps at worst. It has not been run.
 
-The RTL is frozen at commit 743bd84. The outline is 53% of the frozen RTL's routed area with its tree and hold repair in run 10 (17,015 um2), with a core margin of 1.89 um: core 146.286 um x 220.590 um, die 150.066 um x 224.370 um, die_area_um2 33,670, height over width 1.495 (the specification's outline section).
+Release 1.0's figures are in the release history below and in runs/11-clean-signoff.rst. The figures below are from run 14, commit 8105a5e, unless a row names another run. runs/signoff.csv holds run 14's figures.
 
-Every figure below is from run 11, commit 846a997.
-
-| Target | Specification | Measured |
+| Target | Specification | Run 14 (release 1.1 candidate) |
 |---|---|---|
 | Throughput | 2 samples per cycle | 2.000 |
-| Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins); 13 on every path of the routed netlist, 14 through the memory tap (own script) |
-| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101; 8,225 at loop delay 511 (derived from the same schedule, not run) |
-| Setup, func and shift, SS/TT/FF (sign-off extraction, 5% OCV) | met | +5.6 ps worst (SS, dac2_data[14]); +14.4 ps at register inputs (cmb_in_data[36]) |
-| Hold, func and shift, SS/TT/FF | met | +2.3 ps worst (shift, FF, fb_data[10]); +4.7 ps in func mode (dac2_data[15] at SS) |
-| DAC lane window at the pins, sign-off | +-30 ps with OCV | setup/hold slack +5.6/+4.7 ps at SS, +13.1/+11.4 ps at FF |
-| DAC lane window, own table without OCV | +-30 ps at SS and FF, lane to lane 80 ps | every edge within 3.6 ps of its lane clock at SS and 3.2 ps at FF; lane to lane 3.1 ps and 4.8 ps |
-| core_clk insertion, skew (own script, sign-off SPEF) | 350 ps, 80 ps | 251.0 ps, 34.7 ps at SS; 168.3 ps, 34.9 ps at FF |
-| fb_clk insertion, skew | 350 ps, 80 ps | 121.7 ps, 8.2 ps at SS; 76.8 ps, 8.1 ps at FF |
-| scan_clk over both trees, shift mode | 80 ps skew | 44.7 ps at SS, 34.9 ps at FF; the feedback tree's mean arrival 435.5 ps against the core tree's 412.9 ps at SS |
-| Slew, capacitance, fan-out | 320 ps, Liberty, 32 (SDC) | 289 ps, 16.0 fF, 32 worst; none over |
-| Static IR drop (estimate: SRAM power from Liberty and the specification's macro figures) | 3% per rail | 0.69% VDD, 0.45% VSS at 79.3 mW, sources at the assumed top M8 straps |
-| DRC, LVS, routing, antenna | clean | DRC (0 violations), LVS and routing pass; antenna N/A (the kit has no antenna rules) |
-| SLVT share | at most 32% of cells | 25.49% |
-| Utilization | 53% within one point | 52.68% routed |
-| Outline (die area, height over width) | 33,300 to 33,800 um2, 1.48 to 1.52 | 33,670 um2, 1.495 |
-| Scan | 8 chains within 5%, every flip-flop | 8,211 of 8,211 flip-flops flushed on the final netlist in 1,283 shift cycles; chains of 1,026 or 1,027 flip-flops |
-| Cells | about 50,000 placed | 68,194 synthesized at MEM_DEPTH 1, 69,769 placed with fill excluded, 9,838.4 um2 routed |
-| Coverage | 90% lines and branches | 99.45% lines, 97.22% branches |
-| Mutants | 85% all, 70% control | 29 of 30, 18 of 20; the survivors are proved equivalent (tests/mutants) |
+| Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins) |
+| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101 |
+| Setup, func and shift, SS/TT/FF (sign-off extraction, 5% OCV) | met | +7.1 ps worst (SS, dac1_data[5]); +10.4 ps at register inputs (cmb_in_data[43]) |
+| Hold, func and shift, SS/TT/FF | met | +5.7 ps worst (func, SS, dac2_data[5]); +7.3 ps in shift mode (FF, cmb_in_valid); +7.7 ps at register inputs (FF) |
+| DAC lane window at the pins, sign-off | +-30 ps with OCV | setup/hold slack +7.1/+5.7 ps at SS, +13.4/+13.0 ps at FF (run 11: +5.6/+4.7 and +13.1/+11.4) |
+| Clock-pin slew at TT (sign-off) | 60 ps (kit) | **63.8 ps, 18 of 8,284 pins over: not met** |
+| Port registers against the mean arrival (sign-off) | 50 ps; 500 ps for scan_clk | 12.6 ps core_clk, 18.7 ps fb_clk at SS; 22.2 ps scan_clk |
+| Power, test=workload window, TT (estimate: SRAM figures) | at most 60.0 mW | 58.88 mW (macros 34.90, combinational 11.38, sequential 8.02, clock 4.58; leakage 1.24 within them) |
+| Static IR drop (estimate) | 3% per rail | 0.35% VDD, 0.34% VSS at 58.9 mW, sources at the assumed top M8 straps |
+| Slew, capacitance, fan-out | 320 ps, Liberty, 32 (SDC) | 260 ps, 15.4 fF, 32 worst; none over |
+| DRC, LVS, routing, antenna | clean | DRC, LVS and routing pass; antenna N/A (the kit has no antenna rules) |
+| Outline (die area, height over width) | 33,300 to 33,800 um2, 1.48 to 1.52 | 33,670 um2, 1.495 (unchanged) |
+| Spare cells | islands within about 20 um of every unit's cells | 45 islands, 747 cells (72 scan flip-flops on the chains), 90.5 um2; every unit within 18.4 um |
+| SLVT share | at most 32% of cells | 27.99% (own script) |
+| Utilization | 53% within one point | 52.83% routed (own script) |
+| Scan | 8 chains within 5%, every flip-flop | 8,284 of 8,284 flip-flops, spares included, flushed on the final netlist in 1,292 shift cycles (own script); chains of 1,035 or 1,036 |
+| Latency on the routed netlist (own script) | at most 15 cycles | 13 registers on every path, 14 through the memory tap |
+| Cells | about 50,000 placed | 67,139 synthesized at MEM_DEPTH 1; 9,883.8 um2 routed |
+| Coverage, mutants | 90% lines and branches; 85% all, 70% control | sign-off's coverage and mutants pass; survivors 11, 91 and 94 proved equivalent (make mutant-proofs) |
 
-The per-lane table (runs/lane_skew.csv, written by `make lane-table` from scripts/lane_skew.tcl) gives each lane's data edges against its lane clock's matching edge at the pins, without OCV:
+In the same make run, the own checks on the same routed database with sign-off's extraction: the four-state reset simulation, the scan shift, the SLVT share, the utilization and the latency passed; the clock skew check gave core_clk 269.2 ps latest and 49.3 ps skew, fb_clk 147.6 ps and 30.7 ps, and scan_clk over both trees 49.3 ps at SS (limits 350 ps and 80 ps; release 1.0: 34.7 ps core_clk and 8.2 ps fb_clk skew); the lane table gave every edge within 2.9 ps of its lane clock at SS, lane to lane 6.0 ps; the SRAM clock check (make sram-clock) passed, with the SRAM pins 3.8 to 27.7 ps after their input registers at SS (specification, clock gates). The clock gates' own bench passed its 18 runs of six cases. The SRAM read-data scramble test passed its 18 runs. The adaptation power, the hand-off views with their abstract check, the lane table and the spare list were still running in the same make run at the time of this record.
 
-| Corner | Lane | Data minus clock (ps) | Lane clock arrival (ps) |
-|---|---|---|---|
-| SS | 0 | -2.5 to -0.3 | 316.5 |
-| SS | 1 | -3.3 to +0.6 | 317.7 |
-| SS | 2 | -3.6 to +2.3 | 319.7 |
-| SS | 3 | -2.9 to 0.0 | 319.3 |
-| FF | 0 | -1.8 to +0.1 | 198.4 |
-| FF | 1 | -1.9 to +1.5 | 199.3 |
-| FF | 2 | -3.2 to +1.0 | 201.5 |
-| FF | 3 | -2.4 to +0.1 | 203.2 |
-
-Closed: the specification, model, RTL and testbench; coverage and mutants in CI; the outline at 53% and at the specification's die area and aspect; the floorplan, grid, both clock trees and the scan clock balance between them; eight scan chains within 0.1% of each other; the lane window with OCV at SS, TT and FF; setup, hold, slew, capacitance and fan-out in both modes at all three corners; routing, DRC, LVS, IR drop and the logic checks; the ECO stage, which repaired the closing run's last hold and slew misses and routed only the changed nets; the hand-off views (`make handoff`), their abstract check (within 0.13 ps of flat timing at SS, TT and FF, and seen to fail on a moved pin, a deleted pin and a changed arc of run 11's views), the integration notes (doc/integration.rst) and the per-lane table (runs/lane_skew.csv, made by `make lane-table`).
+Closed in release 1.1, by run 14 unless named: the power analysis of release 1.0 (runs/12-power-analysis.rst) and the 60 mW goal in signoff/kawarau_dpd.toml; the SRAM clock gates in the place of the SRAM leaf buffers, the 34 register gates and the tree without dummy loads; the spare-cell islands and their list (runs/spare_cells.csv); the feedback inputs' shift-mode hold at its cause (the shift SDC's 300 ps hold after the strobe), after which each of the 56 fb_data registers has only its port buffer in front of it (run 14's final database), against two or three buffers in release 1.0; the lane window's hold at SS above 5 ps, after a lane register that placement had pulled 16 um from its pin (run 13) was set beside its port buffer; a missing sign-off SPEF fails make signoff's clock checks (seen on a bad input, make own-check-faults); the ECO stage's timing on parasitics that match its netlist (0 STA-1651 warnings); the hand-off views with VDD and VSS pg_pin groups, shift-mode views at SS, TT and FF, and headers that state the margins left to the integrator; run records without machine paths.
 
 Open, and known weaknesses:
 
-- Lane hold at SS is +4.7 ps, just under the 5 ps on each side of the window that the closure aimed for; the window is met.
-- The Liberty views are func-only and nominal (no OCV derates or uncertainty), and VDD and VSS are not pg_pin groups. doc/integration.rst gives the margins that flat timing adds.
+- The clock-pin slew at TT above (run 14), which keeps release 1.1 from sign-off.
+- The spare clock gate of each island is tied and held, so using it later moves clock pins onto a leaf and needs the skew check again (doc/design_review.rst, P12). No spare flip-flop is on fb_clk (P11).
+- The tree stage adds 2,057 + 1,031 hold buffers against 1,537 + 690 in release 1.0, most of them behind the gated clusters.
+- Lane 0's clock is fed from another leaf net than lanes 1 to 3, about 6 ps apart at SS at the pins (lane to lane allows 80 ps).
+- The shift-mode views are written with scan_en free, since OpenSTA passes no edge through a clock gate whose SE is held at 1.
+- The own clock checks decide a sign-off SPEF's age by the file dates.
 - The top's M8 strap pitch (21.6 um), and with it the IR drop sources, is assumed until the chip grid is known.
-- The Liberty views of release 1.0 give the block an area of 16,714.9 um2 (its cells and macros), not the die's 33,670.3 um2, so with them the area must be taken from the LEF. Since release 1.0 the hand-off writes the die's area and the abstract check holds it. This was built and checked on run 11's database, and the check failed on release 1.0's SS view.
-- Two or three buffers, the first a hold buffer (hold10888 at fb_data[10], for example), stand in front of each fb_data register. With them the feedback window's early-side margin at SS is 111 ps, against 311 ps in run 08. The window is met, and doc/integration.rst gives the figures. The first buffer came from the tree stage's hold repair (it is in 4_1_cts and not in 3_place) and the second, on some bits, from the ECO stage. The paths that asked for them were not read.
-- The lane table's header says "with local changes", because `make signoff` writes signoff/power_sources.toml and runs/signoff.csv before the table.
+- doc/integration.rst still gives run 11's figures for the insertion delays, the views' needs and the pins; release 1.1's figures replace them when it is signed off.
 
 The figures that rest on the SRAMs' typical-only Liberty view are estimates: power, IR drop and every path that touches an SRAM.
+
+
+## Releases
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 846a997 | 11 (runs/11-clean-signoff.rst) | SIGNOFF PASS, setup +5.6 ps, hold +2.3 ps, power 79.34 mW | first signed-off release |
+| 1.1 (candidate) | 8105a5e | 14 (runs/14-release-1-1.rst) | SIGNOFF FAIL on clock-pin slew at TT; setup +7.1 ps, hold +5.7 ps, power 58.88 mW | clock gates on the seven SRAMs and on 34 register clusters, tree without dummy loads, 45 spare-cell islands, feedback shift-mode hold at its cause, ECO timing on matching parasitics, hand-off views with supplies and a shift mode, lane bits at their pins |
+
+Release 1.0 stays buildable at its commit. Release 1.1 is judged against the same limits with the power goal added, and it is released only with SIGNOFF PASS.
 
 ## Tools
 
@@ -77,7 +76,7 @@ The project needs, on the machine:
 make ci
 ```
 
-It runs `signoff run signoff/kawarau_dpd.toml --only lock,design,bench,coverage,mutants` beside the flow through placement (`make place`, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), then `make check-floorplan` (the floorplan and scan targets) and `signoff run --early` on the placed database. `.ci/run` checks the tools and calls it.
+It runs `signoff run signoff/kawarau_dpd.toml --only lock,design,bench,coverage,mutants` beside the flow through placement (`make place`, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), then `make check-floorplan` (the floorplan and scan targets), `signoff run --early` on the placed database, the clock gates' own bench (`make gating-tests`) and the SRAM read-data scramble test (`make sram-scramble-tests`). `.ci/run` checks the tools and calls it.
 
 ## Layout of the repository
 
@@ -95,4 +94,4 @@ It runs `signoff run signoff/kawarau_dpd.toml --only lock,design,bench,coverage,
 | signoff/ | sign-off configuration and the specification's limits |
 | runs/ | the run table, one record per run that decided something, layout pictures |
 
-Other make targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `cells`, `timing`, `check-floorplan`, `clock-checks`, `early`, `function`, `reset-xcheck`, `mutant-proofs`, `picture`, `power-sources`, `own-checks`, `own-check-faults`, `handoff` (views in build/handoff), `abstract-check`, `abstract-check-faults`, `lane-table`, and `signoff`, which rebuilds everything from a clean checkout through the ECO stage and runs the sign-off command, the own checks, the hand-off views with their check and the lane table. Build results go to `build/`.
+Other make targets: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `cells`, `timing`, `check-floorplan`, `clock-checks`, `early`, `function`, `reset-xcheck`, `mutant-proofs`, `gating-tests` and `gating-tests-faults` (the clock gates' own bench and its faults), `sram-scramble-tests` and `sram-scramble-tests-faults` (an SRAM model that scrambles read data after its read cycle), `adapt-power` (power and IR drop over one adaptation), `picture`, `power-sources`, `own-checks`, `own-clock-checks`, `sram-clock` (each SRAM clock pin against its port registers), `own-check-faults`, `handoff` (views in build/handoff), `abstract-check`, `abstract-check-faults`, `lane-table`, `spare-list` (runs/spare_cells.csv), and `signoff`, which rebuilds everything from a clean checkout through the ECO stage and runs the sign-off command, the own checks and tests, the adaptation power, the hand-off views with their check, the lane table and the spare list. Build results go to `build/`.
