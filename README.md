@@ -35,7 +35,7 @@ Release 1.0's figures are in the release history below and in runs/11-clean-sign
 | Cells | about 50,000 placed | 67,139 synthesized at MEM_DEPTH 1; 9,883.8 um2 routed |
 | Coverage, mutants | 90% lines and branches; 85% all, 70% control | sign-off's coverage and mutants pass; survivors 11, 91 and 94 proved equivalent (make mutant-proofs) |
 
-In the same make run, the own checks on the same routed database with sign-off's extraction: the four-state reset simulation, the scan shift, the SLVT share, the utilization and the latency passed; the clock skew check gave core_clk 269.2 ps latest and 49.3 ps skew, fb_clk 147.6 ps and 30.7 ps, and scan_clk over both trees 49.3 ps at SS (limits 350 ps and 80 ps; release 1.0: 34.7 ps core_clk and 8.2 ps fb_clk skew); the lane table gave every edge within 2.9 ps of its lane clock at SS, lane to lane 6.0 ps; the SRAM clock check (make sram-clock) passed, with the SRAM pins 3.8 to 27.7 ps after their input registers at SS (specification, clock gates). The clock gates' own bench passed its 18 runs of six cases. The SRAM read-data scramble test passed its 18 runs. The adaptation power, the hand-off views with their abstract check, the lane table and the spare list were still running in the same make run at the time of this record.
+In the same make run, the own checks on the same routed database with sign-off's extraction: the four-state reset simulation, the scan shift, the SLVT share, the utilization and the latency passed; the clock skew check gave core_clk 269.2 ps latest and 49.3 ps skew, fb_clk 147.6 ps and 30.7 ps, and scan_clk over both trees 49.3 ps at SS (limits 350 ps and 80 ps; release 1.0: 34.7 ps core_clk and 8.2 ps fb_clk skew); the lane table gave every edge within 2.9 ps of its lane clock at SS, lane to lane 6.0 ps; the SRAM clock check (make sram-clock) passed, with the SRAM pins 3.8 to 27.7 ps after their input registers at SS (specification, clock gates). The clock gates' own bench passed its 18 runs of six cases. The SRAM read-data scramble test passed its 18 runs. `make adapt-power` gave 72.30 mW over the adaptation window of test=iteration (8,413 to 16,431 ns, 8,018 cycles; release 1.0: 91.89 mW), of which 1.98 mW from the SRAMs' Liberty, and an IR drop of 0.37% on VDD and 0.34% on VSS (estimates). The spare list (runs/spare_cells.csv, 747 cells) was written from the same database by scripts/spare_list.tcl. The hand-off views with their abstract check and the lane table were still running in the same make run at the time of this record, so their results are not recorded here.
 
 Closed in release 1.1, by run 14 unless named: the power analysis of release 1.0 (runs/12-power-analysis.rst) and the 60 mW goal in signoff/kawarau_dpd.toml; the SRAM clock gates in the place of the SRAM leaf buffers, the 34 register gates and the tree without dummy loads; the spare-cell islands and their list (runs/spare_cells.csv); the feedback inputs' shift-mode hold at its cause (the shift SDC's 300 ps hold after the strobe), after which each of the 56 fb_data registers has only its port buffer in front of it (run 14's final database), against two or three buffers in release 1.0; the lane window's hold at SS above 5 ps, after a lane register that placement had pulled 16 um from its pin (run 13) was set beside its port buffer; a missing sign-off SPEF fails make signoff's clock checks (seen on a bad input, make own-check-faults); the ECO stage's timing on parasitics that match its netlist (0 STA-1651 warnings); the hand-off views with VDD and VSS pg_pin groups, shift-mode views at SS, TT and FF, and headers that state the margins left to the integrator; run records without machine paths.
 
