@@ -192,5 +192,5 @@ extraction:
      - the same
 
 The four-state reset simulation, the gating bench (18 runs of six cases) and
-the SRAM scramble test passed as well. The SRAM read-data scramble test passed its 18 runs. ``make adapt-power`` gave 72.30 mW over the adaptation window of test=iteration (8,413 to 16,431 ns, 8,018 cycles; release 1.0: 91.89 mW), of which 1.98 mW from the SRAMs' Liberty, and an IR drop of 0.37% on VDD and 0.34% on VSS (estimates). The spare list (runs/spare_cells.csv, 747 cells) was written from the same database by scripts/spare_list.tcl. The hand-off views with their abstract check and the lane table were still running in the same make run at the time of this record, so their results are not recorded here.
+the SRAM read-data scramble test (18 runs) passed as well. ``make adapt-power`` gave 72.30 mW over the adaptation window of test=iteration (8,413 to 16,431 ns, 8,018 cycles; release 1.0: 91.89 mW), of which 1.98 mW from the SRAMs' Liberty, and an IR drop of 0.37% on VDD and 0.34% on VSS (estimates). The spare list (runs/spare_cells.csv, 747 cells) was written from the same database by scripts/spare_list.tcl. The hand-off views with their abstract check and the lane table were still running in the same make run at the time of this record, so their results are not recorded here.
 
