@@ -340,8 +340,9 @@ Clock gates
 ~~~~~~~~~~~
 
 Every clock gate is a ``dpd_clock_gate`` written in the RTL (one ICGx2 cell,
-which the tree stage sizes to ICGx8DC at an SRAM and to ICGx5p33DC at a
-register cluster), and its test enable is scan_en, so every gate is open in shift mode. The
+which the tree stage sizes to ICGx8DC at an SRAM and at a register cluster;
+ICGx5p33DC at a cluster of 29 to 32 flip-flops gave a clock-pin slew of 63.8 ps
+at TT in run 14, over the kit's 60 ps), and its test enable is scan_en, so every gate is open in shift mode. The
 capture and adaptation units each have one gate for the whole unit, open while
 the unit works (:doc:`control`). Besides these, each SRAM clock pin is gated,
 and so are the registers that load only on a configuration word, a

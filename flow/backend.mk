@@ -18,8 +18,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and one per register cluster of at most 32 flip-flops. At an SRAM clock pin (25.5 fF)
 # ICGx8DC takes 27 ps at SS against the replaced BUFx12f's 25 ps, and ICGx2 takes 68 ps.
 # Fed from one level higher still, over a longer wire, the SRAM pins were 50 ps later.
+# A register cluster gets ICGx8DC too: in run 14, ICGx5p33DC driving 29 or 32 flip-flops
+# gave 63.8 ps of clock-pin slew at TT on the sign-off parasitics, over the kit's 60 ps;
+# ICGx8DC on the same parasitics gave 53.9 ps at worst.
 export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_SL
-export LEAF_GATE_CELL = ICGx5p33DC_ASAP7_75t_SL
+export LEAF_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export LEAF_GATE_MAX_SINKS = 32
 export FUNCTIONAL_SDC = constraints/func.sdc
 # Lane cells, chosen from swaps timed on the first routed database with its extraction,
