@@ -462,6 +462,17 @@ the utilization of 52.83% passed, and runs/spare_cells.csv lists the spares
 (P5). Sign-off's clocks check failed on the clock-pin slew at TT behind three
 register gates, which no row foresaw; the record of run 14 gives the cause.
 
+Run 15 (commit 65c8f50), release 1.1's closing run with the register gates on
+ICGx8DC, covered the same rows again and gave SIGNOFF PASS. The gating bench,
+the scramble test and the four-state reset simulation passed (P1, P2, P8,
+P10). Sign-off hold passed at SS, TT and FF in both modes, +5.9 ps at FF at
+the register inputs and in shift mode (P2, P3, P6, P9). The fb_clk port
+registers lie within 14.5 ps of their mean at SS (P3, P9). Power is 58.87 mW,
+split by class and unit in the run's record (P4, P13). Structure,
+equivalence, LVS, the scan shift of 8,284 flip-flops and the utilization of
+52.82% passed, and runs/spare_cells.csv lists the spares of this run (P5).
+The clock-pin slew at TT is 51.2 ps against the kit's 60 ps.
+
 Every finding but P12 was accepted, and P12 has its reason in the row. None
 was answered by relaxing a requirement or the power target. P11 and P12 stay
 open, and P7's rule holds for every later proof.

@@ -8,21 +8,24 @@ observation ADC's feedback link to its south, and it takes reset and scan from
 the north. These notes say what the top receives with the block and what it
 must provide. The ports and their behaviour are specified in :doc:`interface`.
 
-Every figure below names the run it comes from. They are from run 11
-(commit 846a997), recorded in the run record "Run 11: closing run from a
-clean checkout". That run built the block from a clean checkout through the
-ECO stage, and the sign-off command gave SIGNOFF PASS on its routed database.
-Our own checks passed on the same database, and the hand-off views, their
-abstract check and the lane table were made from it. Release 1.0 is signed off
-at the specification's targets.
+Every figure below names the run it comes from. They are from run 15
+(commit 65c8f50, release 1.1), recorded in the run record "Run 15: release
+1.1 signed off", unless a figure names run 11 (commit 846a997, release 1.0).
+Run 15 built the block from a clean checkout through the ECO stage, and the
+sign-off command gave SIGNOFF PASS on its routed database, also under the
+release bars. Our own checks passed on the same database, and the hand-off
+views, their abstract check and the lane table were made from it. Release 1.1
+is signed off at the specification's targets, with the power target of
+60.0 mW.
 
-Release 1.1 (clock gates and spare cells) is not signed off yet: its closing
-run, run 14 (commit 8105a5e), failed sign-off on the clock-pin slew at the
-typical corner behind three register clock gates. These notes keep release
-1.0's figures until release 1.1 passes. Where release 1.1 changes what the top
-sees, the specification and run 14's record give it: the feedback inputs'
-shift-mode hold of 300 ps after the strobe, the Liberty views' supply pins and
-shift-mode views, and the later SRAM clock pins behind their gates.
+Against release 1.0 the top sees: the feedback inputs' shift-mode hold of
+300 ps after the strobe (specification), the Liberty views' supply pins and
+shift-mode views, the SRAM clock pins behind their gates, up to 17 ps later
+than release 1.0's at SS, and core_clk, fb_clk and scan_clk insertion delays
+5 to 28 ps longer (table below). The outline, the pins and the grid are
+unchanged. The tables of the port budgets, the feedback window and the scan
+chains below still give the values of release 1.0's views (run 11), as
+their headers say; release 1.1's views were not read for them.
 
 Some limits remain, and the top must allow for them:
 
@@ -109,7 +112,7 @@ LEF
 ~~~
 
 - Read it after the technology LEF. The macro is 150.066 um by 224.370 um
-  (run 11) with its origin at the lower left. SYMMETRY X Y allows mirrored
+  (runs 11 and 15) with its origin at the lower left. SYMMETRY X Y allows mirrored
   copies.
 - Signal pins are 0.024 um by 0.192 um rectangles that touch the die edge, on
   M4 (west and east, horizontal) or M5 (north and south, vertical).
@@ -209,91 +212,90 @@ Liberty
   involve them, such as the insertion delays to their clock pins, are
   estimates.
 
-What flat timing of run 11 adds to the func views, from ``make
+What flat timing of run 15 adds to the func views, from ``make
 abstract-check`` (largest over each group of ports):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports, run 11
+   * - Ports, run 15
      - SS
      - TT
      - FF
    * - combiner inputs, setup and hold with derates and uncertainty
      - +52.8 ps, +31.1 ps
-     - +46.2 ps, +24.4 ps
-     - +42.7 ps, +20.9 ps
+     - +46.1 ps, +24.4 ps
+     - +42.6 ps, +20.8 ps
    * - feedback inputs, as above
-     - +47.3 ps, +25.6 ps
-     - +41.8 ps, +20.0 ps
-     - +38.9 ps, +17.1 ps
+     - +37.3 ps, +15.9 ps
+     - +35.6 ps, +14.0 ps
+     - +34.7 ps, +13.0 ps
    * - reset and scan inputs, as above
-     - +56.0 ps, +30.8 ps
-     - +49.8 ps, +25.7 ps
-     - +46.4 ps, +22.9 ps
+     - +55.9 ps, +30.9 ps
+     - +49.8 ps, +25.8 ps
+     - +46.3 ps, +22.9 ps
    * - combiner outputs, clock-to-output later and earlier with derates
-     - +18.8 ps, -36.0 ps
-     - +13.9 ps, -25.6 ps
-     - +11.2 ps, -20.4 ps
+     - +19.4 ps, -37.4 ps
+     - +14.3 ps, -26.3 ps
+     - +11.5 ps, -20.6 ps
    * - lane outputs, as above
-     - +16.3 ps, -32.6 ps
-     - +12.3 ps, -23.6 ps
-     - +10.3 ps, -19.5 ps
+     - +16.7 ps, -34.2 ps
+     - +12.8 ps, -25.2 ps
+     - +10.8 ps, -20.7 ps
    * - lane clocks, as above
-     - +17.0 ps, -38.8 ps
-     - +13.0 ps, -29.5 ps
-     - +10.9 ps, -24.7 ps
+     - +17.4 ps, -40.6 ps
+     - +13.4 ps, -31.0 ps
+     - +11.3 ps, -26.2 ps
    * - scan outputs, as above
-     - +29.0 ps, -55.1 ps
-     - +21.6 ps, -39.8 ps
-     - +17.6 ps, -32.2 ps
+     - +28.9 ps, -52.1 ps
+     - +21.5 ps, -38.2 ps
+     - +17.4 ps, -31.5 ps
 
 Even without derates the earliest clock-to-output lies before the view's:
-by up to 19.5 ps (combiner), 17.2 ps (lanes), 23.0 ps (lane clocks) and
-27.7 ps (scan outputs) at SS, and 10.3 ps, 9.7 ps, 14.6 ps and 15.3 ps at FF,
+by up to 19.2 ps (combiner), 18.8 ps (lanes), 24.7 ps (lane clocks) and
+27.9 ps (scan outputs) at SS, and 10.2 ps, 10.9 ps, 15.6 ps and 16.5 ps at FF,
 because the early analysis sees smaller load capacitances. Hold at the top
 must allow for this.
 
-In shift mode, from the views and the check of this release's hand-off
-scripts on run 11's database:
+In shift mode, from the views and their check on run 15's database:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports, shift mode, run 11
+   * - Ports, shift mode, run 15
      - SS
      - TT
      - FF
    * - combiner inputs, setup and hold with derates and uncertainty
-     - +61.4 ps, +39.9 ps
-     - +53.1 ps, +31.5 ps
-     - +48.5 ps, +26.9 ps
-   * - feedback inputs, as above
-     - +62.9 ps, +41.5 ps
-     - +53.9 ps, +32.4 ps
+     - +62.4 ps, +41.0 ps
+     - +53.8 ps, +32.2 ps
      - +49.0 ps, +27.3 ps
+   * - feedback inputs, as above
+     - +52.7 ps, +31.8 ps
+     - +47.5 ps, +26.3 ps
+     - +44.4 ps, +23.0 ps
    * - reset and scan inputs, as above
-     - +77.8 ps, +39.7 ps
-     - +67.8 ps, +32.8 ps
-     - +62.1 ps, +28.9 ps
+     - +77.3 ps, +40.8 ps
+     - +67.8 ps, +33.6 ps
+     - +62.2 ps, +29.5 ps
    * - combiner outputs, clock-to-output later and earlier with derates
-     - +27.6 ps, -48.1 ps
-     - +20.9 ps, -35.8 ps
-     - +17.2 ps, -29.3 ps
+     - +29.3 ps, -52.5 ps
+     - +22.1 ps, -38.1 ps
+     - +18.0 ps, -30.7 ps
    * - lane outputs, as above
-     - +25.1 ps, -44.7 ps
-     - +19.4 ps, -33.8 ps
-     - +16.3 ps, -28.4 ps
+     - +26.6 ps, -49.3 ps
+     - +20.6 ps, -37.0 ps
+     - +17.3 ps, -30.8 ps
    * - scan outputs, as above
-     - +37.8 ps, -67.2 ps
-     - +28.7 ps, -50.0 ps
-     - +23.6 ps, -41.1 ps
+     - +38.8 ps, -67.2 ps
+     - +29.3 ps, -50.0 ps
+     - +24.0 ps, -41.6 ps
 
 Without derates the earliest clock-to-output of shift mode lies up to
-22.9 ps (combiner), 20.7 ps (lanes) and 31.1 ps (scan outputs) before the
-view's at SS, and 13.4 ps, 12.8 ps and 18.4 ps at FF.
+24.7 ps (combiner), 24.2 ps (lanes) and 33.4 ps (scan outputs) before the
+view's at SS, and 13.9 ps, 14.7 ps and 20.2 ps at FF.
 
 SPEF
 ~~~~
@@ -369,12 +371,13 @@ so the check takes each input's setup and hold from the port's worst slack
 and its arrival from scan_clk, which gives the same figure as the worst
 path.
 
-On run 11's database, with this release's hand-off scripts, the check
-passed: 248 LEF pins agreed with the database, VDD and VSS were pg_pin
-groups related on all 246 signal pins, and each header gave the SDC's 9
-(func) or 4 (shift) derate and uncertainty lines. In func mode 754 Liberty
-values at each corner, and in shift mode 746, lay within 0.13 ps of flat
-timing (0.12 ps at TT).
+On run 15's database, in the make run of the release, the check passed: 248
+LEF pins agreed with the database, VDD and VSS were pg_pin groups related on
+all 246 signal pins at the nominal voltage of each corner, and each header
+gave the SDC's 9 (func) or 4 (shift) derate and uncertainty lines. In func
+mode 754 Liberty values at each corner, and in shift mode 746, lay within
+0.49 ps of flat timing (tolerance 2 ps). Release 1.0's views (run 11) lay
+within 0.13 ps.
 
 ``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check on
 six bad inputs, each of which must give the check's failing verdict with its
@@ -398,7 +401,7 @@ Physical
    :widths: 40 30 30
 
    * - Outline
-     - Run 11
+     - Run 15
      - The specification's limit
    * - die
      - 150.066 um x 224.370 um, 33,670.3 um²
@@ -410,12 +413,12 @@ Physical
      - 146.286 um x 220.590 um
      -
    * - utilization of the core
-     - 52.68%
+     - 52.82%
      - 53%, within one point
 
 The long edges face east and west. The seven SRAMs form a band along the north
 edge, and the north pins sit east of it. Signals and clocks are routed on M2
-to M7, and run 11 has no signal wire on M1, M8 or M9. M8 and M9 are left free
+to M7, and run 15 has no signal wire on M1, M8 or M9. M8 and M9 are left free
 for the top, which may route over the block there.
 
 Pin map
@@ -476,18 +479,22 @@ the block must be judged again with the top's pitch.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - IR drop, static, run 11
+   * - IR drop, static, run 15
      - VDD
      - VSS
    * - limit, from the crossings down (3% of 0.70 V)
      - 21 mV
      - 21 mV
-   * - measured at 79.3 mW (estimate)
-     - 0.69% (4.84 mV)
-     - 0.45% (3.15 mV)
+   * - measured at 58.9 mW (estimate)
+     - 0.35% (2.47 mV)
+     - 0.34% (2.36 mV)
+   * - measured over an adaptation, 72.3 mW (make adapt-power, estimate)
+     - 0.37% (2.55 mV)
+     - 0.34% (2.41 mV)
 
 The power is that of the sustained workload on the final netlist at TT.
-53.7 mW of it is the SRAMs, which includes the specification's 4 mW for each
+34.9 mW of it is the SRAMs (release 1.0: 53.7 mW, before their clocks were
+gated), which includes the specification's 4 mW for each
 256x64 and 6 mW for each 256x128 macro (34 mW) on top of their typical-only
 views, so the figure is an estimate. The top's own drop down to our M7 straps
 adds to ours, so the chip's budget must hold both.
@@ -527,50 +534,52 @@ shift mode. The SRAM clock pins hang on the core_clk register tree.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Insertion delay, run 11
+   * - Insertion delay, run 15
      - SS
      - TT
      - FF
    * - core_clk, mean at the registers (sign-off)
-     - 234.1 ps
-     - 179.3 ps
-     - 151.3 ps
+     - 239.1 ps
+     - 183.2 ps
+     - 154.5 ps
    * - core_clk, latest and skew (own script)
-     - 251.0 ps, 34.7 ps
+     - 264.0 ps, 44.3 ps
      -
-     - 168.3 ps, 34.9 ps
+     - 186.7 ps, 44.0 ps
    * - core_clk, earliest to latest rising (Liberty view)
-     - 207.4 to 255.0 ps
-     - 155.9 to 198.9 ps
-     - 128.7 to 171.1 ps
+     - 212.0 to 271.8 ps
+     - 163.6 to 219.2 ps
+     - 138.5 to 194.5 ps
    * - fb_clk, mean at the registers (sign-off)
-     - 117.3 ps
-     - 88.0 ps
-     - 72.3 ps
+     - 133.8 ps
+     - 100.3 ps
+     - 82.7 ps
    * - fb_clk, latest and skew (own script)
-     - 121.7 ps, 8.2 ps
+     - 143.9 ps, 27.0 ps
      -
-     - 76.8 ps, 8.1 ps
+     - 93.0 ps, 22.1 ps
    * - fb_clk, earliest to latest rising (Liberty view)
-     - 105.6 to 123.3 ps
-     - 79.0 to 93.7 ps
-     - 64.8 to 78.0 ps
+     - 108.0 to 149.6 ps
+     - 80.7 to 114.7 ps
+     - 66.1 to 97.1 ps
    * - scan_clk in shift mode, mean (sign-off)
-     - 414.4 ps
-     - 322.9 ps
-     - 272.4 ps
+     - 442.4 ps
+     - 342.7 ps
+     - 286.9 ps
    * - scan_clk in shift mode, latest and skew over both trees (own script)
-     - 439.9 ps, 44.7 ps
+     - 466.6 ps, 44.3 ps
      -
-     - 289.1 ps, 34.9 ps
+     - 319.4 ps, 47.6 ps
    * - scan_clk in shift mode, earliest to latest rising (Liberty view)
-     - 380.0 to 441.3 ps
-     - 294.0 to 340.7 ps
-     - 245.7 to 291.3 ps
+     - 405.1 to 470.4 ps
+     - 316.1 to 375.9 ps
+     - 261.5 to 325.4 ps
 
 The view's figures are nominal. The own script takes each arrival midway
 between early and late timing with the SDC's derates. Both include the SRAM
-clock pins.
+clock pins. Release 1.0 (run 11) gave core_clk 234.1 ps mean and 34.7 ps
+skew, fb_clk 117.3 ps and 8.2 ps, and scan_clk 414.4 ps mean at SS; the gates
+in the place of leaf buffers account for the rise.
 
 Lane clocks
 ~~~~~~~~~~~
@@ -587,19 +596,19 @@ window. The skew between lanes, up to 80 ps, is absorbed by the DAC's FIFO.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Lane window, run 11
+   * - Lane window, run 15
      - SS
      - FF
    * - data minus lane clock, earliest to latest over all lanes (lane table,
        without OCV)
-     - -3.6 to +2.3 ps
-     - -3.2 to +1.5 ps
+     - -2.9 to +3.2 ps
+     - -1.8 to +2.8 ps
    * - lane to lane, lane clock arrival
-     - 3.1 ps (316.5 to 319.7 ps)
-     - 4.8 ps (198.4 to 203.2 ps)
+     - 5.4 ps (321.3 to 326.8 ps)
+     - 8.2 ps (202.3 to 210.5 ps)
    * - sign-off with 5% OCV, worst setup and hold slack at the lane pins
-     - +5.6 ps (dac2_data[14]), +4.7 ps (dac2_data[15])
-     - +13.1 ps (dac1_data[14]), +11.4 ps (dac2_data[11])
+     - +5.2 ps (dac1_data[5]), +5.8 ps (dac2_data[5])
+     - +11.9 ps (dac1_data[5]), +13.0 ps (dac3_data[4])
 
 Port budgets
 ------------

@@ -404,9 +404,9 @@ coefficient write of the adaptation or a FIFO word write:
      - scan_en
 
 Each SRAM's clock pin against its port registers, from ``make sram-clock``
-(scripts/sram_clock.tcl) on run 14's final database with sign-off's SS
-extraction, arrivals in ps midway between early and late timing (estimates,
-since the macros have a typical view only):
+(scripts/sram_clock.tcl) on run 15's final database (release 1.1) with
+sign-off's SS extraction, arrivals in ps midway between early and late timing
+(estimates, since the macros have a typical view only):
 
 .. list-table::
    :header-rows: 1
@@ -418,54 +418,54 @@ since the macros have a typical view only):
      - Pin minus outputs
      - Enable setup, hold
    * - u_cap_in0
-     - 261.1
-     - 233.4
-     - 27.7
-     - 17.4
-     - 572.3, 215.7
+     - 263.2
+     - 233.3
+     - 29.9
+     - 19.6
+     - 576.7, 209.9
    * - u_cap_in1
-     - 252.5
-     - 233.5
-     - 19.0
-     - 8.9
-     - 623.4, 185.7
+     - 253.9
+     - 233.4
+     - 20.5
+     - 10.2
+     - 622.7, 185.1
    * - u_cap_fb0
-     - 247.5
-     - 238.9
-     - 8.6
-     - 6.5
-     - 549.4, 259.0
+     - 247.2
+     - 239.1
+     - 8.1
+     - 6.9
+     - 550.5, 257.8
    * - u_cap_fb1
-     - 242.7
-     - 238.9
-     - 3.8
-     - 2.3
-     - 666.1, 158.2
+     - 242.5
+     - 239.1
+     - 3.4
+     - 2.6
+     - 661.7, 162.1
    * - u_jac0
-     - 261.9
-     - 235.6
-     - 26.3
-     - 16.2
-     - 585.4, 216.0
+     - 264.0
+     - 235.5
+     - 28.5
+     - 18.1
+     - 579.6, 220.3
    * - u_jac1
-     - 252.3
-     - 236.8
-     - 15.5
-     - 9.9
-     - 645.1, 170.3
+     - 251.5
+     - 236.7
+     - 14.8
+     - 9.3
+     - 634.8, 181.6
    * - u_jac2
-     - 247.7
-     - 237.0
-     - 10.6
-     - 8.7
-     - 584.1, 230.2
+     - 247.0
+     - 236.8
+     - 10.2
+     - 8.3
+     - 583.0, 231.4
 
-At FF the pins lie 11.3 to 36.8 ps after their input registers, the enable
-hold is at least 67.4 ps, and min_period leaves 843 ps at both corners. In
+At FF the pins lie 10.7 to 38.8 ps after their input registers, the enable
+hold is at least 68.2 ps, and min_period leaves 843 ps at both corners. In
 run 11, without the gates, the pins lay 3.8 to 12.6 ps (SS) and 11.6 to
 18.8 ps (FF) after their input registers, so the gates move the latest pins
-up to 15 ps later at SS; sign-off hold and setup on the SRAM paths pass in run
-14.
+up to 17 ps later at SS; sign-off hold and setup on the SRAM paths pass in run
+15.
 
 The register gates hold 899 flip-flops in 34 gates: 299 in the CSR, 144 in
 the fabric and 456 in the FIFO. The rules below keep them correct and let the
@@ -617,7 +617,7 @@ global placement leaves empty gets no island.
      - 17.5
      - 3
 
-Release 1.1's closing run (run 14, commit 8105a5e) placed 45 islands with
+Release 1.1's closing run (run 15, commit 65c8f50; run 14 placed the same) placed 45 islands with
 747 cells, 72 of them flip-flops, in 90.5 um²: 33 below the SRAM band, three
 in each of the three pin channels and three east of the band. That is 0.28%
 of the core. Every unit had an island within 18.4 um of each of its cells

@@ -146,3 +146,14 @@ noted; a dash means the stage did not produce the figure.
      - 0
      - 0
      - 32,269 core
+   * - :doc:`15-release-1-1-signoff`
+     - 65c8f50
+     - fresh clone to GDS, ECO, whole sign-off, own checks and hand-off in
+       one make run, register gates on ICGx8DC: SIGNOFF PASS, power
+       58.87 mW, clock-pin slew at TT 51.2 ps
+     - +5.2 (sign-off, lanes at SS)
+     - 0
+     - +5.8, lanes at SS
+     - 0
+     - 0
+     - 32,269 core, 52.82% used
