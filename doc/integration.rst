@@ -23,9 +23,7 @@ Against release 1.0 the top sees: the feedback inputs' shift-mode hold of
 shift-mode views, the SRAM clock pins behind their gates, up to 17 ps later
 than release 1.0's at SS, and core_clk, fb_clk and scan_clk insertion delays
 5 to 28 ps longer (table below). The outline, the pins and the grid are
-unchanged. The tables of the port budgets, the feedback window and the scan
-chains below still give the values of release 1.0's views (run 11), as
-their headers say; release 1.1's views were not read for them.
+unchanged.
 
 Some limits remain, and the top must allow for them:
 
@@ -616,7 +614,7 @@ Port budgets
 The combiner and reset budgets count from the mean arrival of core_clk at our
 port registers, the feedback and lane budgets from the clock at our pins.
 Every port is timed with a BUFx4 driver and a 5 fF load. The last column
-gives what the Liberty views of run 11 need at our pins, nominal and over
+gives what the Liberty views of run 15 need at our pins, nominal and over
 the ports of each group. A negative setup lets the data arrive after the
 clock edge at our clock pin.
 
@@ -627,42 +625,45 @@ clock edge at our clock pin.
    * - Ports
      - Our budget
      - The top must
-     - Views, run 11, SS and FF
+     - Views, run 15, SS and FF
    * - cmb_in_data, cmb_in_valid, cmb_in_flag
      - 650 ps input delay
      - deliver the combiner's data within 650 ps of the core_clk edge
-     - setup -91.3 to +27.1 ps and -79.9 to -31.4 ps, hold 14.8 to 122.2 ps
-       and 56.2 to 103.6 ps
+     - setup -83.9 to +26.7 ps and -75.7 to -30.6 ps, hold 14.8 to 115.5 ps
+       and 54.9 to 98.8 ps
    * - cmb_st_data, cmb_st_valid
      - 650 ps output delay
      - capture the status stream within the 650 ps of the cycle left to its
        side
-     - clock-to-output 347.5 to 376.8 ps and 211.5 to 224.1 ps
+     - clock-to-output 348.3 to 388.6 ps and 210.7 to 229.3 ps
    * - fb_data, fb_valid
      - valid from 300 ps before to 300 ps after the fb_clk rising edge at our
        pins
      - route fb_clk with its data so that this window holds at our pins
-     - setup +17.7 to +141.3 ps and -5.0 to +44.3 ps, hold -102.2 to +9.2 ps
-       and -22.1 to +20.4 ps
+     - setup -80.8 to -46.3 ps and -52.6 to -32.3 ps, hold 78.4 to 118.6 ps
+       and 48.1 to 75.3 ps
    * - dac0_data to dac3_data, dac_lclk
      - every data edge within +-30 ps of its lane clock's falling edge
      - keep each lane matched to its clock from our pins to the DAC
-     - clock-to-output 319.0 to 327.1 ps and 199.4 to 206.4 ps; lane clocks
-       322.5 to 340.2 ps and 201.7 to 217.8 ps
+     - clock-to-output 325.4 to 334.2 ps and 205.0 to 215.5 ps; lane clocks
+       328.3 to 348.8 ps and 206.6 to 226.5 ps
    * - core_rst_n, scan_mode, scan_en, scan_in, scan_out
      - 500 ps input or output delay
      - meet the same budget from its side
-     - core_rst_n setup 85.5 to 91.4 ps and 29.0 to 38.6 ps
+     - core_rst_n setup 81.9 to 91.0 ps and 31.2 to 39.9 ps
 
 The feedback window
 ~~~~~~~~~~~~~~~~~~~
 
 fb_data and fb_valid must be valid from 300 ps before to 300 ps after the
-rising edge of fb_clk at our pins. The SS view of run 11 needs them stable
-from 141.3 ps before the edge to 9.2 ps after it, and with the derates and
-uncertainty of sign-off at most 47.3 ps more setup and 25.6 ps more hold.
-That leaves at least 111 ps on the early side and 265 ps on the late side of
-the window at SS, and 216 ps and 262 ps at FF. Any delay that the top adds to
+rising edge of fb_clk at our pins. The SS view of run 15 needs them stable
+from 46.3 ps after the edge to 118.6 ps after it, since each fb_data register
+now has only its port buffer in front of it and its clock arrives later than
+its data; with the derates and uncertainty of sign-off it needs at most
+37.3 ps more setup and 15.9 ps more hold. That leaves at least 309 ps on the
+early side and 165 ps on the late side of the window at SS, and 297 ps and
+211 ps at FF (release 1.0, run 11: 111 ps and 265 ps at SS, with two or three
+buffers in front of each register). Any delay that the top adds to
 fb_clk and not to the data moves the window at our pins by as much.
 
 Reset
@@ -709,12 +710,12 @@ before functional use. The SRAMs have no BIST, and they are tested through
 the capture and the readback addresses over the status stream.
 
 Chain i runs from scan_in[i] to scan_out[i]. Every flip-flop is an SDFH with
-only a QN output, so a chain of odd length inverts (chains 3, 6 and 7 in
-run 11). In func mode the budget of scan_in[7] counts from fb_clk, because
+only a QN output, so a chain of odd length inverts (chains 0, 1, 3 and 5
+in run 15). In func mode the budget of scan_in[7] counts from fb_clk, because
 chain 7 starts with the fb_clk flip-flops, and those of every other scan port
 from core_clk. In shift mode they count from scan_clk, and the shift views
 give them against scan_clk at our pin, nominal and over the ports of each
-group (views written from run 11's database):
+group (views written from run 15's database):
 
 .. list-table::
    :header-rows: 1
@@ -724,20 +725,20 @@ group (views written from run 11's database):
      - SS
      - FF
    * - core_rst_n, setup and hold
-     - -87.1 to -81.2 ps, 203.8 to 237.5 ps
-     - -88.0 to -78.4 ps, 162.1 to 167.8 ps
+     - -111.2 to -102.1 ps, 214.4 to 240.7 ps
+     - -96.1 to -87.3 ps, 163.0 to 165.3 ps
    * - scan_en, setup and hold
-     - 249.0 to 267.4 ps, 295.9 to 297.5 ps
-     - 153.6 to 191.5 ps, 219.8 to 226.0 ps
+     - 191.2 to 216.1 ps, 261.8 to 282.8 ps
+     - 97.5 to 134.2 ps, 176.6 to 178.4 ps
    * - scan_in, setup and hold
-     - -274.8 to -160.5 ps, 205.2 to 326.1 ps
-     - -190.3 to -104.5 ps, 137.9 to 218.1 ps
+     - -302.4 to -193.0 ps, 239.8 to 355.5 ps
+     - -199.2 to -123.4 ps, 156.7 to 227.7 ps
    * - scan_out, clock-to-output at 5 fF
-     - 571.2 to 756.5 ps
-     - 364.0 to 472.4 ps
+     - 558.7 to 776.3 ps
+     - 353.0 to 479.5 ps
    * - scan_clk, earliest to latest rising at the registers
-     - 380.0 to 441.3 ps
-     - 245.7 to 291.3 ps
+     - 405.1 to 470.4 ps
+     - 261.5 to 325.4 ps
 
 scan_mode has no arcs, because it is held through the test, so the top must
 set it before the first shift edge.
@@ -746,23 +747,25 @@ set it before the first shift edge.
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Scan chains, run 11
+   * - Scan chains, run 15
      - Flip-flops
      - Clock domain
-   * - 0, 1, 2, 4, 5
-     - 1,026 each
+   * - 0, 1, 3, 5
+     - 1,035 each
      - core_clk
-   * - 3, 6
-     - 1,027 each
+   * - 2, 4, 6
+     - 1,036 each
      - core_clk
    * - 7
-     - 1,027, the 522 fb_clk flip-flops first and then 505 core_clk
-       flip-flops
+     - 1,036, the fb_clk flip-flops first and then core_clk flip-flops (522
+       and 505 of 1,027 in run 11; not counted again in run 15)
      - fb_clk, then core_clk
    * - all
-     - 8,211, every flip-flop, flushed in the shift simulation of the routed
-       netlist in 1,283 cycles
+     - 8,284, every flip-flop with the 72 spare flip-flops, flushed in the
+       shift simulation of the routed netlist in 1,292 cycles
      -
 
-In run 11 shift mode meets setup and hold at SS, TT and FF. The smallest hold
-slack is +2.3 ps at FF, from fb_data[10] to its capture register.
+In run 15 shift mode meets setup and hold at SS, TT and FF. The smallest hold
+slack is +5.9 ps at FF, on the scan link from u_csr/coef_active[46] to
+u_adapt/delta_imaginary[6]; at SS it is +15.1 ps, from scan_in[4] to its
+first scan flip-flop.
