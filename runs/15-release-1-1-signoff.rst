@@ -259,7 +259,7 @@ Left open or unchecked
 ----------------------
 
 - The hold buffers and the skews above were not read path by path.
-- doc/integration.rst's port budget, feedback window and scan chain tables
-  still give release 1.0's views.
+- The fb_clk flip-flop count at the head of scan chain 7 was not counted
+  again (522 in run 11).
 - The clock-pin slew at TT of the flow's own database before the ECO (51.1 ps)
   was read by hand in OpenSTA; the flow itself does not time TT.

@@ -37,7 +37,7 @@ The figures below are from run 15, commit 65c8f50, unless a row names another ru
 | Cells | about 50,000 placed | 67,139 synthesized at MEM_DEPTH 1; 9,880.7 um2 routed |
 | Coverage, mutants | 90% lines and branches; 85% all, 70% control | lines 99.5%, branches 97.3%, mutants 96.7% all and 90.0% control by the bench alone; survivors 11, 91 and 94 proved equivalent (make mutant-proofs) |
 
-In the same make run, the own checks on the same routed database with sign-off's extraction passed: the four-state reset simulation, the scan shift, the SLVT share, the utilization, the latency, the clock skew, the lane table and the SRAM clock check (make sram-clock), with the SRAM pins 3.4 to 29.9 ps after their input registers at SS (specification, clock gates). The clock gates' own bench passed its 18 runs of six cases, and the SRAM read-data scramble test its 18 runs. `make adapt-power` gave 72.29 mW over the adaptation window of test=iteration (8,413 to 16,431 ns, 8,018 cycles; release 1.0: 91.89 mW), of which 1.98 mW from the SRAMs' Liberty, and an IR drop of 0.37% on VDD and 0.34% on VSS (estimates). The hand-off views were written from the same database and their abstract check passed in all six modes and corners (248 LEF pins; 754 func and 746 shift values per corner within 0.49 ps of flat timing; VDD and VSS pg_pin groups on 246 signal pins); the lane table (runs/lane_skew.csv) and the spare list (runs/spare_cells.csv, 747 cells, scripts/spare_list.tcl) were written from it. doc/integration.rst gives run 15's figures, except its port budget, feedback window and scan chain tables, which still give release 1.0's views.
+In the same make run, the own checks on the same routed database with sign-off's extraction passed: the four-state reset simulation, the scan shift, the SLVT share, the utilization, the latency, the clock skew, the lane table and the SRAM clock check (make sram-clock), with the SRAM pins 3.4 to 29.9 ps after their input registers at SS (specification, clock gates). The clock gates' own bench passed its 18 runs of six cases, and the SRAM read-data scramble test its 18 runs. `make adapt-power` gave 72.29 mW over the adaptation window of test=iteration (8,413 to 16,431 ns, 8,018 cycles; release 1.0: 91.89 mW), of which 1.98 mW from the SRAMs' Liberty, and an IR drop of 0.37% on VDD and 0.34% on VSS (estimates). The hand-off views were written from the same database and their abstract check passed in all six modes and corners (248 LEF pins; 754 func and 746 shift values per corner within 0.49 ps of flat timing; VDD and VSS pg_pin groups on 246 signal pins); the lane table (runs/lane_skew.csv) and the spare list (runs/spare_cells.csv, 747 cells, scripts/spare_list.tcl) were written from it. doc/integration.rst gives run 15's figures for the views, insertion delays, lane window, feedback window, IR drop and scan chains.
 
 Closed in release 1.1, by run 15 unless named: the power analysis of release 1.0 (runs/12-power-analysis.rst) and the 60 mW goal in signoff/kawarau_dpd.toml; the SRAM clock gates in the place of the SRAM leaf buffers, the 34 register gates (ICGx8DC, after run 14's clock-pin slew at TT with ICGx5p33DC) and the tree without dummy loads; the spare-cell islands and their list (runs/spare_cells.csv); the feedback inputs' shift-mode hold at its cause (the shift SDC's 300 ps hold after the strobe), after which each of the 56 fb_data registers has only its port buffer in front of it (run 14), against two or three buffers in release 1.0; the lane window's hold at SS above 5 ps, after a lane register that placement had pulled 16 um from its pin (run 13) was set beside its port buffer; a missing sign-off SPEF fails make signoff's clock checks (seen on a bad input, make own-check-faults); the ECO stage's timing on parasitics that match its netlist (0 STA-1651 warnings, run 14); the hand-off views with VDD and VSS pg_pin groups, shift-mode views at SS, TT and FF, and headers that state the margins left to the integrator; run records without machine paths.
 
