@@ -993,6 +993,10 @@ to the last shadow-bank write, with the same SRAM figures. It takes the second
 adaptation, in which samples flow between the STATUS reads. These figures are
 reported and not bounded.
 
+Release 1.1's closing run (run 15, commit 65c8f50) measured power_mw 58.87 mW
+in the workload window and 72.29 mW over the adaptation (release 1.0: 79.34
+and 91.89 mW). Both rest on the SRAMs' typical-only view and are estimates.
+
 Timing plan
 -----------
 
