@@ -255,6 +255,25 @@ passed with 0.52 ps. ``make lane-table`` wrote runs/lane_skew.csv (its header
 names commit 65c8f50 and runs/signoff.csv as the one file differing from it)
 and ``make spare-list`` wrote runs/spare_cells.csv (747 cells).
 
+Findings of release 1.0's review
+--------------------------------
+
+- a, feedback inputs: on run 15's final database each of the 56 fb_data ports
+  drives one port buffer, and that buffer drives one scan flip-flop only (an
+  own OpenDB reading, not a committed script); the feedback window leaves
+  309 ps early and 165 ps late at SS (doc/integration.rst).
+- b, lane hold at SS: +5.8 ps (setup +5.2 ps), both above 5 ps.
+- c, a missing sign-off SPEF fails the own clock checks (make
+  own-check-faults, shown before this run; this run found the SPEF).
+- d, STA-1651: none in any log of the ECO stage of this run.
+- e, hand-off views: the abstract check passed in all six sessions above.
+- f, this record names the clone only as a fresh clone beside the project.
+- g, the lane table's header names commit 65c8f50 and runs/signoff.csv as the
+  one file differing from it.
+- h, ``make check-floorplan``, run in the same clone after the make run on its
+  placed database (nothing rebuilt): 51.49% placed before the tree, against
+  the plan's 51.7% within 0.9 points, and every scan target met.
+
 Left open or unchecked
 ----------------------
 
