@@ -615,7 +615,8 @@ The combiner and reset budgets count from the mean arrival of core_clk at our
 port registers, the feedback and lane budgets from the clock at our pins.
 Every port is timed with a BUFx4 driver and a 5 fF load. The last column
 gives what the Liberty views of run 15 need at our pins, nominal and over
-the ports of each group. A negative setup lets the data arrive after the
+the ports of each group, read from the view files with clock-to-output
+interpolated at 5 fF (an own reading, not a committed script). A negative setup lets the data arrive after the
 clock edge at our clock pin.
 
 .. list-table::
@@ -715,7 +716,7 @@ in run 15). In func mode the budget of scan_in[7] counts from fb_clk, because
 chain 7 starts with the fb_clk flip-flops, and those of every other scan port
 from core_clk. In shift mode they count from scan_clk, and the shift views
 give them against scan_clk at our pin, nominal and over the ports of each
-group (views written from run 15's database):
+group (views written from run 15's database, read as above):
 
 .. list-table::
    :header-rows: 1
