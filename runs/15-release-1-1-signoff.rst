@@ -178,11 +178,12 @@ Before and after
      - 8,211 flip-flops, 1,283 cycles
      - 8,284 flip-flops, 1,292 cycles
 
-The hold buffers rose with the gated clusters: a register gate makes its
-flip-flops' clock a gate delay later or earlier than the neighbouring leaf,
-and the tree stage pads the short paths between them. The paths that asked for
-the extra buffers were not read one by one. The core_clk and fb_clk skews rose
-for the same reason and stay within the 80 ps of the specification.
+The hold buffers and the core_clk and fb_clk skews rose with the gates. A
+likely cause is that a register gate puts its flip-flops' clock earlier or
+later than the neighbouring leaf, so the tree stage pads the short paths
+between them; the paths that asked for the extra buffers were not read one by
+one, so this is not shown. The skews stay within the 80 ps of the
+specification.
 
 Power
 -----

@@ -44,8 +44,8 @@ Closed in release 1.1, by run 15 unless named: the power analysis of release 1.0
 Open, and known weaknesses:
 
 - The spare clock gate of each island is tied and held, so using it later moves clock pins onto a leaf and needs the skew check again (doc/design_review.rst, P12). No spare flip-flop is on fb_clk (P11).
-- The tree stage adds 2,054 + 1,014 hold buffers against 1,537 + 690 in release 1.0, most of them behind the gated clusters; the paths that asked for them were not read one by one.
-- The core_clk skew (44.3 ps at SS) and the fb_clk skew (27.0 ps) are higher than release 1.0's (34.7 and 8.2 ps), from the gates in the place of leaf buffers; both are within 80 ps.
+- The tree stage adds 2,054 + 1,014 hold buffers against 1,537 + 690 in release 1.0; the paths that asked for them were not read one by one, so their cause is not known.
+- The core_clk skew (44.3 ps at SS) and the fb_clk skew (27.0 ps) are higher than release 1.0's (34.7 and 8.2 ps), likely from the gates in the place of leaf buffers (not read path by path); both are within 80 ps.
 - Lane 0's clock is fed from another leaf net than lanes 1 to 3 (about 5 ps apart at SS at the pins; lane to lane allows 80 ps).
 - FIFO words are written during the feedback reset, since the FIFO gates' enable includes feedback_in_reset; a fault that drops that term is not caught by the Icarus reset simulation.
 - The shift-mode views are written with scan_en free, since OpenSTA passes no edge through a clock gate whose SE is held at 1.
