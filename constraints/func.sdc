@@ -11,12 +11,12 @@ create_clock -name fb_clk -period 1000 [get_ports fb_clk]
 set_clock_uncertainty -setup 30 [get_clocks fb_clk]
 set_clock_uncertainty -hold 8 [get_clocks fb_clk]
 
-# Each lane clock is core_clk inverted by its forwarding cell. Its data share the
-# source edge and the leaf net, so the source jitter cancels and only 8 ps is taken
-# on both sides of the window.
+# Each lane clock is core_clk inverted by its forwarding cell. It carries the same
+# uncertainty as every clock (the specification, Targets): 30 ps for setup, 8 ps for hold.
 foreach lane {0 1 2 3} {
     create_generated_clock -name dac_lclk$lane -source [get_ports core_clk] -divide_by 1 -invert [get_ports "dac_lclk\[$lane\]"]
-    set_clock_uncertainty 8 [get_clocks dac_lclk$lane]
+    set_clock_uncertainty -setup 30 [get_clocks dac_lclk$lane]
+    set_clock_uncertainty -hold 8 [get_clocks dac_lclk$lane]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

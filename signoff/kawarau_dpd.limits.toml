@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -29,7 +29,7 @@ uncertainty_ns = [0.008, 0.030]
 name = ["dac_lclk*"]
 modes = ["func"]
 period_ns = 1.0
-uncertainty_ns = [0.008, 0.008]
+uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = ["scan_clk"]
