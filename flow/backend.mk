@@ -27,6 +27,10 @@ export LEAF_GATE_MAX_SINKS = 32
 export FUNCTIONAL_SDC = constraints/func.sdc
 # Lane cells, chosen from swaps timed on the first routed database with its extraction,
 # one corner at a time: they centre the lane window at SS and FF together.
+# Every cell of both paths past the lane's leaf net loses up to 17% between the early
+# and the late delay (derates and slews together), so the paths are kept short. SDFHx4
+# reaches QN 10 ps sooner than SDFHx1 at SS, and it is the fastest scan flop of the kit.
+export LANE_REGISTER = SDFHx4_ASAP7_75t_SL
 export LANE_DATA_INVERTER = INVx2_ASAP7_75t_SL
 export LANE_DATA_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export LANE_DELAY_CELL = HB3xp67_ASAP7_75t_SL

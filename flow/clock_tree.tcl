@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 
 # LANE CELLS
-# The lane registers are set to SLVT, and the data inverters, data port buffers, delay
+# The lane registers are set to LANE_REGISTER, and the data inverters, data port buffers, delay
 # and forwarding cells and lane clock port buffers to the cells that centre the lane
 # window at SS and FF together, as the plan allows for these cells. With SLVT cells on
 # both sides, clock and data scale alike from SS to FF: the LVT clock cells of the first
@@ -89,7 +89,7 @@ set lanes [lane_cells]
 set ::lane_register_masters [dict create]
 dict for {lane cells} $lanes {
     foreach inst [dict get $cells registers] {
-        swap_lane_cell $inst [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+        swap_lane_cell $inst $::env(LANE_REGISTER)
         dict set ::lane_register_masters $inst [$inst getMaster]
     }
     foreach inst [dict get $cells inverters] {
@@ -114,6 +114,7 @@ dict for {lane cells} $lanes {
     $buffer setDoNotTouch 1
 }
 utl::info FLW 970 "lane cells of four lanes set"
+detailed_placement
 
 # SINKS HUNG ON LATER
 # The SRAM clock gates and each lane's registers and delay cell leave the clock nets
