@@ -101,6 +101,7 @@ own-checks: $(FINAL_RESULTS)/6_final.gds
 	run slvt_share env SLVT_INPUT=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/slvt_share.tcl; \
 	run utilization env UTILIZATION_DATABASE=$(FINAL_DATABASE) UTILIZATION_TARGET_PCT=53 UTILIZATION_TOLERANCE_PCT=1 $(OPENROAD_OWN) scripts/utilization.tcl; \
 	run latency env LATENCY_DATABASE=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/latency_check.tcl; \
+	run routed_cells env COUNT_DATABASE=$(FINAL_DATABASE) $(OPENROAD_OWN) scripts/cell_count.tcl; \
 	$(OWN_MAKE) own-clock-checks || status=1; \
 	$(OWN_MAKE) sram-clock || status=1; \
 	exit $$status

@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
         dict lappend macros $unit [$master getName]
         continue
     }
-    if {[string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} continue
+    # Taps and the flow's fill cells, decaps among them
+    if {[regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} continue
     dict incr cells $unit
     dict incr flops $unit [expr {[regexp {^(SDF|DFF)} [$master getName]] ? 1 : 0}]
     dict set area $unit [expr {([dict exists $area $unit] ? [dict get $area $unit] : 0.0) + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
@@ -41,3 +42,5 @@ puts [format "%-18s %8d %8d %10.1f" total $total_cells $total_flops $total_area]
 dict for {unit names} $macros {
     puts "macros in $unit: $names"
 }
+puts "FIGURE standard_cells $total_cells"
+
