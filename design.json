@@ -66,7 +66,8 @@
       "+test=feedback",
       "+test=capture_faults",
       "+test=tones",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=pa_gain_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,6 +36,8 @@ address and on BUSY as it stands in cycle c + 1.
      - taken while BUSY is 0, else refused
    * - WRITE to ID, ITERATION_CYCLES, ACTIVE_COEF k or an SRAM word
      - BAD_COMMAND
+   * - WRITE to PA_GAIN with data bits 15:12 at 0
+     - BAD_COMMAND, whatever BUSY is, and PA_GAIN is unchanged
    * - READ of a register
      - its value in cycle c + 1 enters the response pipeline
    * - READ of an SRAM word

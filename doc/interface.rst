@@ -314,7 +314,8 @@ to the same address returns the new value, and a word that follows an accepted
 TRIGGER sees BUSY set.
 
 A word is rejected with BAD_COMMAND, and has no other effect, when it has an
-unknown opcode, names an unmapped address, or writes a read-only address. A
+unknown opcode, names an unmapped address, writes a read-only address, or
+writes PA_GAIN below its range. A
 READ that sets BAD_COMMAND is still answered, with 0. A word that is both
 malformed and sent while BUSY sets BAD_COMMAND only.
 
@@ -459,7 +460,8 @@ STATUS
    * - 12
      - BAD_COMMAND
      - sticky, W1C
-     - unknown opcode, unmapped address, or a write to a read-only address
+     - unknown opcode, unmapped address, a write to a read-only address, or a
+       write to PA_GAIN below its range
    * - 18:16
      - FAIL_CAUSE
      - RO
@@ -506,8 +508,10 @@ LOOP_DELAY, PA_GAIN, DAMPING, ITERATION_CYCLES
      - D, the delay in samples from an input sample to its feedback sample
    * - PA_GAIN
      - 15:0
-     - unsigned Q2.14
-     - G, the PA linear gain that the error former divides by (0x4000 is 1.0)
+     - unsigned Q2.14, 0x1000 to 0xFFFF
+     - G, the PA linear gain that the error former divides by (0x4000 is 1.0,
+       0x1000 is 0.25). A WRITE of bits 15:0 below 0x1000 is refused with
+       BAD_COMMAND and leaves the register unchanged.
    * - DAMPING
      - 15:0
      - unsigned Q0.16
@@ -833,8 +837,9 @@ Host rules
 
 - Send a TRIGGER only with LINK_UP at 1, and measure the loop delay again after
   any reset of either domain.
-- Keep PA_GAIN and DAMPING nonzero. A gain of zero has no reciprocal, and a
-  damping of zero leaves a pivot floor of zero, which cannot catch a singular
-  Gram matrix.
+- Write PA_GAIN from 0x1000 to 0xFFFF (G from 0.25 to just under 4). A lower
+  gain is refused, since the error former cannot divide by it.
+- Keep DAMPING nonzero. A damping of zero leaves a pivot floor of zero, which
+  cannot catch a singular Gram matrix.
 - Poll STATUS for READY or FAILED after a TRIGGER. The iteration takes at most
   16,000 cycles.

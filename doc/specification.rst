@@ -1088,6 +1088,8 @@ another author than the RTL. It has at most twelve runs, which take less than
      - single tones at -6 and -20 dBFS, an all-zero capture
    * - test=collisions
      - every case of the collision table in :doc:`interface`
+   * - test=pa_gain_range
+     - WRITEs of PA_GAIN below and inside its range, with BUSY at 0 and 1
 
 Each reset is tested alone in mid-traffic, with an access in the first cycle
 after it ends.

@@ -136,8 +136,13 @@ def ring_add(head, addend, replace=False, saturations=None):
 
 
 def reciprocal_gain(pa_gain):
-    """1/G as an unsigned Q2.16 value of 18 bits; G at or below 0.25 gives the largest code."""
-    if pa_gain <= GAIN_FLOOR:
+    """1/G as an unsigned Q2.16 value of 18 bits, for PA_GAIN from 0x1000 to 0xFFFF.
+
+    A lower PA_GAIN is refused by the block. At 0x1000 the quotient 2^18 does not fit, and the largest code is used.
+    """
+    if not GAIN_FLOOR <= pa_gain <= 0xFFFF:
+        raise ValueError(f"PA_GAIN 0x{pa_gain:04x} is outside 0x1000 to 0xFFFF")
+    if pa_gain == GAIN_FLOOR:
         return (1 << RECIPROCAL_GAIN_BITS) - 1
     return (1 << GAIN_NUMERATOR) // pa_gain
 

@@ -10,6 +10,8 @@ module dpd_adapt_divider (
     output logic        done
 );
 
+  // PA_GAIN 0x1000, the lowest that dpd_csr accepts, is the one gain whose
+  // quotient 2^18 does not fit, and it takes the largest code.
   localparam logic [15:0] GAIN_FLOOR = 16'd4096;
 
   logic [16:0] remainder;
@@ -53,7 +55,7 @@ module dpd_adapt_divider (
       busy       <= 1'b1;
       done       <= 1'b0;
       count      <= start_gain ? 5'd18 : 5'd16;
-      saturate   <= start_gain && gain <= GAIN_FLOOR;
+      saturate   <= start_gain && gain == GAIN_FLOOR;
       pivot_mode <= start_pivot;
     end else if (busy) begin
       count <= count - 5'd1;

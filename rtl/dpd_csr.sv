@@ -107,6 +107,12 @@ module dpd_csr #(
   assign writable = hit_control | hit_status | hit_loop_delay | hit_pa_gain | hit_damping | hit_shadow;
   assign guarded = hit_loop_delay | hit_pa_gain | hit_damping | hit_shadow;
 
+  // A PA_GAIN below 0x1000 (0.25) has a reciprocal beyond the 18 bits of R, so
+  // its WRITE is malformed.
+  logic gain_below_range;
+
+  assign gain_below_range = hit_pa_gain & (write_data[15:12] == 4'd0);
+
   // COMMAND OUTCOME
   logic running;
   logic busy_now;
@@ -127,14 +133,14 @@ module dpd_csr #(
   assign is_trigger = cfg_valid & (opcode == OPCODE_TRIGGER);
   assign is_swap = cfg_valid & (opcode == OPCODE_SWAP);
 
-  assign write_accepted = is_write & writable & ~(guarded & busy_now);
+  assign write_accepted = is_write & writable & ~gain_below_range & ~(guarded & busy_now);
   assign trigger_accepted = is_trigger & ~busy_now;
   assign swap_accepted = is_swap & ~busy_now;
   assign sram_read_accepted = is_read & hit_sram & ~busy_now;
 
-  assign refused_now = busy_now & ((is_write & guarded) | is_trigger | is_swap | (is_read & hit_sram));
+  assign refused_now = busy_now & ((is_write & guarded & ~gain_below_range) | is_trigger | is_swap | (is_read & hit_sram));
   assign bad_now = (cfg_valid & ~is_write & ~is_read & ~is_trigger & ~is_swap)
-      | ((is_write | is_read) & ~mapped) | (is_write & mapped & ~writable);
+      | ((is_write | is_read) & ~mapped) | (is_write & mapped & ~writable) | (is_write & gain_below_range);
 
   // GATE ENABLES
   // The gated registers below load only in reset, on a configuration word or

@@ -324,8 +324,8 @@ def generate():
         scenario(f"delay{delay}", traffic, delay, 0x3C00, 0x0100, active, shadow, loop=101, feedback_seed=31)
     scenario("full_scale", lambda n: complex(-1.0, -1.0), 101, 0x3C00, 0x0100, active, shadow)
 
-    # PA_GAIN below the reciprocal's floor against unit-gain feedback, so the errors saturate
-    scenario("low_gain", multitone(81, 12, 0.35), 33, 0x0C00, 0x0100, active, shadow, feedback_gain=1.0)
+    # the lowest PA_GAIN, whose reciprocal saturates, against unit-gain feedback, so the errors saturate
+    scenario("low_gain", multitone(81, 12, 0.35), 33, 0x1000, 0x0100, active, shadow, feedback_gain=1.0)
 
     scenario("resets", multitone(41, 12, 0.25), 20, 0x4000, 0x0100, active, shadow)
     scenario("feedback", multitone(51, 12, 0.25), 40, 0x3800, 0x0100, active, shadow)

@@ -1301,6 +1301,9 @@ module kawarau_dpd_tb;
     logic [31:0] patterns [6] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555, 32'h1234_5678, 32'hFEDC_BA98};
     logic [15:0] writable [4] = '{LOOP_DELAY, PA_GAIN, DAMPING, CONTROL};
     logic [31:0] masks [4] = '{32'h0000_01FF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_0001};
+    logic [31:0] lowest [4] = '{32'h0000_0000, 32'h0000_1000, 32'h0000_0000, 32'h0000_0000};
+    logic [31:0] held;
+    logic [31:0] walking;
     logic [31:0] bank_a [MOST_COEFFICIENTS];
     logic [31:0] bank_b [MOST_COEFFICIENTS];
     logic [31:0] value;
@@ -1345,15 +1348,28 @@ module kawarau_dpd_tb;
     tags.delete();
 
     // read and write fields
+    // A pattern below PA_GAIN's range must leave it unchanged, and its walking one
+    // keeps bit 12 set under it.
     for (int r = 0; r < 4; r++) begin
+      held = 32'd0;
       for (int p = 0; p < 6; p++) begin
         write_register(writable[r], patterns[p]);
-        expect_register(writable[r], patterns[p] & masks[r], "field pattern");
+        if ((patterns[p] & masks[r]) < lowest[r]) begin
+          expect_register(writable[r], held, "field pattern below the range");
+          expect_status(32'd1 << BAD_COMMAND, STICKY, "field pattern below the range");
+          clear_sticky();
+        end else begin
+          held = patterns[p] & masks[r];
+          expect_register(writable[r], held, "field pattern");
+        end
       end
       for (int bit_index = 0; bit_index < 32; bit_index++) begin
         if (masks[r][bit_index]) begin
-          write_register(writable[r], 32'd1 << bit_index);
-          expect_register(writable[r], 32'd1 << bit_index, "walking one");
+          walking = 32'd1 << bit_index;
+          if (walking < lowest[r])
+            walking = walking | lowest[r];
+          write_register(writable[r], walking);
+          expect_register(writable[r], walking, "walking one");
         end
       end
     end
@@ -1532,6 +1548,43 @@ module kawarau_dpd_tb;
     // full-scale input, then saturated errors
     run_scenario("full_scale", 8, 1'b1);
     run_scenario("low_gain", 8, 1'b1);
+  endtask
+
+  task automatic test_pa_gain_range();
+    logic [31:0] below [4] = '{32'h0000_0C00, 32'h0000_0001, 32'h0000_0FFF, 32'hFFFF_0000};
+    logic [31:0] in_range [4] = '{32'h0000_1000, 32'h0000_1001, 32'h0000_8000, 32'hFFFF_FFFF};
+    logic [31:0] held;
+    power_up(16);
+    wait_link(1'b1, 400, "after reset");
+    expect_status(32'd0, STICKY, "no sticky bit yet");
+    held = 32'h0000_4000;
+
+    // below 0x1000 refused as a bad command, from 0x1000 up taken
+    for (int i = 0; i < 4; i++) begin
+      write_register(PA_GAIN, below[i]);
+      expect_register(PA_GAIN, held, $sformatf("PA_GAIN after a WRITE of 0x%08x", below[i]));
+      expect_status(32'd1 << BAD_COMMAND, STICKY, $sformatf("WRITE of 0x%08x to PA_GAIN", below[i]));
+      clear_sticky();
+      write_register(PA_GAIN, in_range[i]);
+      held = in_range[i] & 32'h0000_FFFF;
+      expect_register(PA_GAIN, held, $sformatf("PA_GAIN after a WRITE of 0x%08x", in_range[i]));
+      expect_status(32'd0, STICKY, $sformatf("WRITE of 0x%08x to PA_GAIN", in_range[i]));
+    end
+
+    // while BUSY, a low gain is malformed and sets BAD_COMMAND only
+    write_register(CONTROL, 32'd1);
+    idle(4);
+    send_command(OP_TRIGGER, 16'd0, 32'd0);
+    write_register(PA_GAIN, 32'h0000_0C00);
+    expect_register(PA_GAIN, held, "PA_GAIN after a low WRITE right after a TRIGGER");
+    expect_status(32'd1 << BAD_COMMAND, STICKY, "low WRITE to PA_GAIN right after a TRIGGER");
+    clear_sticky();
+    send_command(OP_TRIGGER, 16'd0, 32'd0);
+    write_register(PA_GAIN, 32'h0000_2000);
+    expect_register(PA_GAIN, held, "PA_GAIN after a WRITE right after a TRIGGER");
+    expect_status(32'd1 << REFUSED, STICKY, "WRITE to PA_GAIN right after a TRIGGER");
+    clear_sticky();
+    write_register(CONTROL, 32'd0);
   endtask
 
   task automatic test_tones();
@@ -1953,6 +2006,7 @@ module kawarau_dpd_tb;
       "feedback": test_feedback();
       "capture_faults": test_capture_faults();
       "collisions": test_collisions();
+      "pa_gain_range": test_pa_gain_range();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

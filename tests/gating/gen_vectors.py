@@ -449,7 +449,7 @@ def readback_all(folder, depth, rng):
     stream.read(DAMPING)
     stream.write(DAMPING, 0x1234)
     stream.read(LOOP_DELAY)
-    stream.write(PA_GAIN, 0x0042)
+    stream.write(PA_GAIN, 0x4200)
     stream.read(DAMPING)
     stream.read(PA_GAIN)
 
