@@ -76,8 +76,7 @@ step, and the two halves swap roles between back-substitution rotations.
 Formats
 -------
 
-G is PA_GAIN (unsigned Q2.14, 0x1000 to 0xFFFF, since ``dpd_csr`` refuses a
-lower one) and DAMPING is unsigned Q0.16. round(v, s) is
+G is PA_GAIN (unsigned Q2.14) and DAMPING is unsigned Q0.16. round(v, s) is
 (v + 2^(s-1)) >> s, a negative s shifts left, and satsym16 clamps to
 +-(2^15 - 1). Ring values are in accumulator units (AU) unless stated.
 
@@ -90,8 +89,8 @@ lower one) and DAMPING is unsigned Q0.16. round(v, s) is
      - Rule
    * - 1/G, R
      - unsigned 18 bits, Q2.16
-     - floor(2^30 / G), and 2^18 - 1 at G = 0x1000, whose quotient 2^18 does
-       not fit
+     - floor(2^30 / G). At G = 0x1000, the lowest PA_GAIN that ``dpd_csr``
+       accepts, the quotient 2^18 does not fit and R is 2^18 - 1.
    * - error e
      - Q1.15
      - satsym16(round(y R, 14) - x) per part, y the Q1.13 feedback, x the
