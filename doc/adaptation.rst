@@ -89,7 +89,8 @@ G is PA_GAIN (unsigned Q2.14) and DAMPING is unsigned Q0.16. round(v, s) is
      - Rule
    * - 1/G, R
      - unsigned 18 bits, Q2.16
-     - floor(2^30 / G), or 2^18 - 1 when G <= 0x1000 (G <= 0.25)
+     - floor(2^30 / G). At G = 0x1000, the lowest PA_GAIN that ``dpd_csr``
+       accepts, the quotient 2^18 does not fit and R is 2^18 - 1.
    * - error e
      - Q1.15
      - satsym16(round(y R, 14) - x) per part, y the Q1.13 feedback, x the
