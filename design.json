@@ -66,7 +66,8 @@
       "+test=feedback",
       "+test=capture_faults",
       "+test=tones",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=link_slip"
     ]
   },
   "spec": "doc/specification.rst",

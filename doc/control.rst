@@ -164,7 +164,7 @@ A feedback reset alone
 
 The feedback domain has no reset pin. It is reset by the request of the core
 side, which is raised by a core reset, by CONTROL.FB_RESET = 1, and when the
-link goes down.
+link goes down by itself.
 
 - The request is a core flip-flop. It passes a two-flop synchronizer on
   fb_clk, and the output of that synchronizer is at once the reset of the
@@ -202,7 +202,8 @@ The link is a four-state machine on the core side.
      - the fill reaches 4. The first word is read in that same cycle.
    * - UP
      - 0
-     - an overflow or an underflow (back to REQUEST)
+     - an overflow, an underflow, or a fill outside 2 to 6 in two cycles in a
+       row (back to REQUEST)
 
 A core reset or FB_RESET = 1 sends every state to REQUEST. With fb_clk
 stopped the machine waits in REQUEST or RELEASE, and it comes up by itself when
@@ -222,7 +223,8 @@ WAIT_FILL and UP.
    * - Event
      - Condition, checked every cycle in UP
    * - SLIP
-     - the fill is below 2 or above 6. The link stays up.
+     - the fill is below 2 or above 6. In the second such cycle in a row the
+       link goes down.
    * - UNDERFLOW
      - a read with a fill of 0. The link goes down.
    * - OVERFLOW
@@ -239,6 +241,21 @@ of 6 as an overflow, although 6 is still inside the slip window. With this
 rule no overwritten word reaches the capture unit without an OVERFLOW in the
 same cycle, which the unit bench checks with fb_clk running 2% fast. A phase
 drift of up to one word in either direction is absorbed without any event.
+
+The low side has no such margin. A slow fb_clk, or a step of three missing
+fb_clk edges, leaves the fill at 1 once fb_clk is back at its rate, and nothing
+brings it back into the window. The link therefore goes
+down when the fill is outside the window in two cycles in a row, and comes up
+again at a fill of 4. A single cycle outside, such as a pointer that the
+synchronizer passes one cycle late, gives SLIP alone. The events by cause:
+
+- A slow fb_clk sets SLIP, and the link goes down at a fill of 1.
+- A stopped fb_clk sets SLIP at a fill of 1 and UNDERFLOW in the next cycle.
+- A fast fb_clk sets OVERFLOW.
+- Two missing fb_clk edges leave the fill at 2 and set nothing.
+
+After the link's own reset the FIFO latency can differ, and the loop delay is
+measured again.
 
 Crossings
 ---------

@@ -680,7 +680,9 @@ Reset
 - The first cycle with core_rst_n high accepts a word on the combiner stream.
 - The feedback domain is reset through a request from the core that is held
   until fb_clk acknowledges it, so fb_clk need not run during reset. The
-  link comes up on its own once fb_clk runs, and LINK_UP shows it.
+  link comes up on its own once fb_clk runs, and LINK_UP shows it. The link
+  also resets itself after an overflow, an underflow or a lasting slip, and
+  the loop delay is then measured again.
 - After reset the host waits for LINK_UP, measures the loop delay, and then
   writes PA_GAIN, DAMPING and LOOP_DELAY before the first trigger.
 

@@ -443,15 +443,17 @@ STATUS
    * - 8
      - SLIP
      - sticky, W1C
-     - the synchronized FIFO fill left 2 to 6 while the link was up
+     - the synchronized FIFO fill left 2 to 6 while the link was up. A slow or
+       stopped fb_clk and a step of three or more missing fb_clk edges set it.
    * - 9
      - OVERFLOW
      - sticky, W1C
-     - the FIFO filled up while the link was up
+     - the FIFO filled up while the link was up. A fast fb_clk sets it.
    * - 10
      - UNDERFLOW
      - sticky, W1C
-     - the core read an empty FIFO
+     - the core read an empty FIFO. A stopped fb_clk sets it together with
+       SLIP. A slow fb_clk does not, because the link is reset at a fill of 1.
    * - 11
      - REFUSED
      - sticky, W1C
@@ -728,8 +730,8 @@ Feedback reset
 ~~~~~~~~~~~~~~
 
 The feedback domain is reset by a level request from the core, which is raised
-by core reset, by CONTROL.FB_RESET = 1, and when the link goes down after an
-overflow or underflow. The core holds the request until the feedback domain
+by core reset, by CONTROL.FB_RESET = 1, and when the link goes down by
+itself. The core holds the request until the feedback domain
 acknowledges it, so a one-cycle core reset, a FB_RESET written 1 and then 0,
 and an fb_clk that starts late all still reset the feedback domain completely.
 
@@ -742,6 +744,13 @@ and an fb_clk that starts late all still reset the feedback domain completely.
 - The core waits until the synchronized fill reaches 4, then reads one word
   every cycle, and LINK_UP is set. The time from the end of the request to
   LINK_UP depends on the synchronizers and is not fixed.
+- The link goes down by itself on an overflow, on an underflow, and when the
+  fill is outside 2 to 6 in two cycles in a row. From the fill of 4 at which
+  the link comes up, a slow fb_clk or a step of three or more missing fb_clk
+  edges leaves the fill below the window for good, and a step of up to two
+  missing edges leaves it inside, with no event. Once fb_clk runs at its rate
+  the link comes up again with no host action, at a fill of 4. The FIFO
+  latency can then differ from before (Host rules).
 - A feedback reset alone fails a running capture (FAIL_CAUSE 1). An iteration
   whose capture has finished goes on. The sample path, the registers, the
   coefficient banks and the status stream are not affected, and the sticky
@@ -832,7 +841,8 @@ Host rules
 ----------
 
 - Send a TRIGGER only with LINK_UP at 1, and measure the loop delay again after
-  any reset of either domain.
+  any reset of either domain. After SLIP, OVERFLOW or UNDERFLOW the link may
+  have reset itself, so the loop delay is measured again then as well.
 - Keep PA_GAIN and DAMPING nonzero. A gain of zero has no reciprocal, and a
   damping of zero leaves a pivot floor of zero, which cannot catch a singular
   Gram matrix.

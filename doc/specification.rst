@@ -1084,6 +1084,10 @@ another author than the RTL. It has at most twelve runs, which take less than
    * - test=capture_faults
      - fb_clk stopped mid-capture, an invalid feedback word in the capture,
        trigger while the link is down, overflow and underflow
+   * - test=link_slip
+     - three missing fb_clk edges and a 1% slow fb_clk until SLIP, each
+       followed by the link's own reset and a capture that succeeds, and two
+       missing edges absorbed with no event
    * - test=tones
      - single tones at -6 and -20 dBFS, an all-zero capture
    * - test=collisions

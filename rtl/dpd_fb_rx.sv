@@ -122,6 +122,7 @@ module dpd_fb_rx (
   logic        fill_outside;
   logic        full_now;
   logic        empty_read;
+  logic        slip_again;
   logic [56:0] read_entry;
 
   dpd_sync #(
@@ -150,6 +151,12 @@ module dpd_fb_rx (
   assign full_now = (state == UP) & (fill_now >= FULL_FILL);
   assign empty_read = (state == UP) & (fill_now == 4'd0);
 
+  // A fill that stays outside the window does not return by itself, so a second
+  // cycle outside in a row resets the link, which starts again at half full. A
+  // single cycle outside, from a pointer that the synchronizer passes a cycle
+  // late, only raises SLIP.
+  assign slip_again = (state == UP) & fill_outside & slip;
+
   // LINK STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +184,7 @@ module dpd_fb_rx (
           end
         end
         default: begin
-          if (full_now | empty_read) begin
+          if (full_now | empty_read | slip_again) begin
             state   <= REQUEST;
             request <= 1'b1;
           end

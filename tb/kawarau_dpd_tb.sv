@@ -121,6 +121,7 @@ module kawarau_dpd_tb;
   bit fb_running = 1'b1;
   int fb_drift_cycles = 0;
   real fb_drift_step_ns = 0.0;
+  int fb_missing_edges = 0;
   int cycle = 0;
   int errors = 0;
   int watchdog_cycles = 200000;
@@ -393,6 +394,7 @@ module kawarau_dpd_tb;
   end
 
   // A drift lengthens or shortens a given number of fb_clk cycles, which moves the phase exactly.
+  // A missing edge holds fb_clk low for one period and keeps the phase.
   initial begin : FEEDBACK_CLOCK
     real this_period;
     wait (clocks_ready);
@@ -409,10 +411,15 @@ module kawarau_dpd_tb;
         this_period = fb_period_ns + fb_drift_step_ns;
         fb_drift_cycles--;
       end
-      fb_clk = 1'b1;
-      #(this_period / 2.0);
-      fb_clk = 1'b0;
-      #(this_period / 2.0);
+      if (fb_missing_edges > 0) begin
+        fb_missing_edges--;
+        #(this_period);
+      end else begin
+        fb_clk = 1'b1;
+        #(this_period / 2.0);
+        fb_clk = 1'b0;
+        #(this_period / 2.0);
+      end
     end
   end
 
@@ -1818,6 +1825,62 @@ module kawarau_dpd_tb;
     run_scenario("faults", 16, 1'b1);
   endtask
 
+  // A TRIGGER with the link up, which must capture and end with READY.
+  task automatic trigger_captures(input int fill, input string what);
+    logic [31:0] status;
+    send_command(OP_TRIGGER, 16'd0, 32'd0);
+    trigger_cycle = cycle;
+    await_iteration(16, ITERATION_LIMIT, status);
+    if (!status[READY] || status[FAILED] || (status & CAUSE_MASK) != 32'd0)
+      fail($sformatf("%s: TRIGGER ends with STATUS 0x%08x, expected READY", what, status));
+    if (status[27:24] != 4'(fill))
+      fail($sformatf("%s: FILL_AT_TRIGGER %0d, expected %0d", what, status[27:24], fill));
+    if (!status[LINK_UP])
+      fail($sformatf("%s: STATUS 0x%08x after the iteration, expected LINK_UP", what, status));
+  endtask
+
+  // After a step or a slow stretch of fb_clk the flags of the event are set, and once
+  // they are cleared the link is up with nothing set again.
+  task automatic link_recovered(input logic [31:0] flags, input string what);
+    idle(1000);
+    expect_status(flags, STICKY, what);
+    write_register(STATUS, 32'h0000_0700);
+    idle(20);
+    expect_status(32'd1 << READY | 32'd1 << LINK_UP, 32'h0000_FFFF, what);
+  endtask
+
+  task automatic test_link_slip();
+    logic [31:0] status;
+    power_up(16);
+    wait_link(1'b1, 400, "after reset");
+    traffic_on = 1'b1;
+    clear_sticky();
+    trigger_captures(4, "link up after reset");
+
+    // three missing fb_clk edges
+    fb_missing_edges = 3;
+    link_recovered(32'd1 << SLIP, "three missing fb_clk edges");
+    trigger_captures(4, "after three missing fb_clk edges");
+
+    // fb_clk 1% slow until SLIP shows, then at its rate again
+    start_drift(0.01 * period_ns, 1000);
+    status = 32'd0;
+    while (!status[SLIP] && fb_drift_cycles > 0)
+      read_status(status);
+    fb_drift_cycles = 0;
+    if (!status[SLIP])
+      fail("fb_clk 1% slow for 1,000 cycles sets no SLIP");
+    link_recovered(32'd1 << SLIP, "fb_clk 1% slow until SLIP");
+    trigger_captures(4, "after fb_clk 1% slow");
+
+    // two missing fb_clk edges are absorbed
+    fb_missing_edges = 2;
+    idle(1000);
+    expect_status(32'd1 << READY | 32'd1 << LINK_UP, 32'h0000_FFFF, "two missing fb_clk edges");
+    trigger_captures(2, "after two missing fb_clk edges");
+    expect_status(32'd1 << READY | 32'd1 << LINK_UP, 32'h0000_FFFF, "two missing fb_clk edges");
+  endtask
+
   // Sends one kind of refused word in every cycle of a window before the end of the iteration.
   task automatic refuse_near_end(input int end_offset, input bit swaps);
     logic [31:0] status;
@@ -1953,6 +2016,7 @@ module kawarau_dpd_tb;
       "feedback": test_feedback();
       "capture_faults": test_capture_faults();
       "collisions": test_collisions();
+      "link_slip": test_link_slip();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
