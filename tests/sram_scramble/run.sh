@@ -10,7 +10,7 @@ shift 2
 runs=("$@")
 # Every run of both benches that reaches an SRAM. The locked bench's workload never does.
 [ ${#runs[@]} -gt 0 ] || runs=(gating:sram_readback gating:fifo_gap locked:registers locked:iteration locked:resets
-    locked:feedback locked:capture_faults locked:tones locked:collisions)
+    locked:feedback locked:capture_faults locked:tones locked:collisions locked:link_slip)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 period_ns=1.0
 
