@@ -67,7 +67,8 @@
       "+test=capture_faults",
       "+test=tones",
       "+test=collisions",
-      "+test=pa_gain_range"
+      "+test=pa_gain_range",
+      "+test=link_slip"
     ]
   },
   "spec": "doc/specification.rst",
