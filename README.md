@@ -16,7 +16,7 @@ The figures below are from run 15, commit 65c8f50, unless a row names another ru
 |---|---|---|
 | Throughput | 2 samples per cycle | 2.000 |
 | Latency, combiner pins to DAC pins | at most 15 cycles | 13 (bench at the pins) |
-| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,020 at loop delay 101 |
+| Iteration, trigger to shadow bank written | at most 16,000 cycles | 8,019 at loop delay 101 (ITERATION_CYCLES) |
 | Setup, func and shift, SS/TT/FF (sign-off extraction, 5% OCV) | met | +5.2 ps worst (SS, dac1_data[5]); +9.6 ps at register inputs (SS, cmb_in_data[43]) |
 | Hold, func and shift, SS/TT/FF | met | +5.8 ps worst (func, SS, dac2_data[5]); +5.9 ps at register inputs (FF); +15.1 ps at SS and +5.9 ps at FF in shift mode |
 | DAC lane window at the pins, sign-off | +-30 ps with OCV | setup/hold slack +5.2/+5.8 ps at SS, +11.9/+13.0 ps at FF (release 1.0: +5.6/+4.7 and +13.1/+11.4) |
