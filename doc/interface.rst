@@ -471,7 +471,9 @@ STATUS
    * - 27:24
      - FILL_AT_TRIGGER
      - RO
-     - synchronized FIFO fill (0 to 8) sampled at the last accepted TRIGGER
+     - synchronized FIFO fill (0 to 8) sampled at the last accepted TRIGGER.
+       It is 4 with the link up and fb_clk at its rate, 3 or 5 after a drift
+       or step of one word, and 2 after two missing fb_clk edges.
 
 .. list-table::
    :header-rows: 1
@@ -639,10 +641,11 @@ configuration cycles inside the segment are captured as zero pairs.
   cycle t holds samples 2t + D and 2t + 1 + D. For odd D it takes phase 1 of one
   word and phase 0 of the next.
 - The latency from the fb_data pins through the FIFO to the capture unit is not
-  fixed. It is constant while the link stays up and can change by a cycle
-  after each reset of either domain. FILL_AT_TRIGGER reports the fill. The
-  host measures the loop delay again after any reset, and a testbench
-  identifies the latency from the captured contents. Alignment finer than one
+  fixed. It changes by a cycle with each word that fb_clk drifts or steps while
+  the link is up, and can change by a cycle after each reset of either domain.
+  FILL_AT_TRIGGER reports the fill for diagnosis and does not give the
+  latency, which the host identifies from the captured contents. The host
+  measures the loop delay again after any reset. Alignment finer than one
   sample is done outside the block.
 - The capture fails (FAIL_CAUSE 1) when the link is down at the trigger or goes
   down during the capture, on a slip, overflow or underflow, on a feedback
@@ -658,8 +661,14 @@ for the update, and writes c_new = c_active - delta into the shadow bank, N
 words. READY is then set. On any failure the shadow bank is left unchanged and
 FAILED is set with its cause. The formats, the damping and the pivot floor are
 in :doc:`adaptation`. A single tone gives a rank-1 Gram matrix. Damped, its
-solve completes with an update bounded by the damping. An all-zero capture
-fails with FAIL_CAUSE 2.
+solve completes with an update bounded by the damping while the damping d
+stays above the rounding of the accumulated Gram matrix. At DAMPING = 0x0100
+a tone completes down to about -21 dBFS, and a weaker one can fail with
+FAIL_CAUSE 3. Where DAMPING x (diag_max >> s) rounds to 0, d is 0 and the
+pivot floor 1 AU, so a singular Gram matrix fails with FAIL_CAUSE 3. At
+DAMPING = 0x0100 this happens for input below about -32 dBFS rms, where the
+fifth-order terms are already zero and the Gram matrix is singular. An
+all-zero capture fails with FAIL_CAUSE 2.
 
 Status stream
 -------------
@@ -693,8 +702,9 @@ While BUSY is 0 a SWAP is always accepted. It exchanges the active and
 shadow banks, toggles ACTIVE_BANK and clears READY. It copies nothing, so the
 new shadow bank holds the coefficients that were active before. In the
 datapath all taps of both phases change together between two consecutive
-sample pairs. The offset from the SWAP word to the first pair that uses the new
-bank is the same for every swap.
+sample pairs. For a SWAP on the pins in cycle c, the first pair on the new
+bank is the pair on the pins in cycle c - 5, which leaves on the DAC lanes in
+cycle c + 8.
 
 Resets
 ------
@@ -747,7 +757,11 @@ and an fb_clk that starts late all still reset the feedback domain completely.
   is. fb_valid is stored beside the data.
 - The core waits until the synchronized fill reaches 4, then reads one word
   every cycle, and LINK_UP is set. The time from the end of the request to
-  LINK_UP depends on the synchronizers and is not fixed.
+  LINK_UP depends on the synchronizers and is not fixed. While fb_clk runs at
+  its rate, a READ of STATUS on the pins 17 or more cycles after the WRITE of
+  CONTROL.FB_RESET = 0, or after the end of a core reset (the first cycle at
+  whose edge core_rst_n is high), shows LINK_UP at 1 unless the link has gone
+  down again.
 - The link goes down by itself on an overflow, on an underflow, and when the
   fill is outside 2 to 6 in two cycles in a row. From the fill of 4 at which
   the link comes up, a slow fb_clk or a step of three or more missing fb_clk
@@ -796,7 +810,9 @@ address or resource, and where the order is free.
    * - READ of STATUS while LINK_UP, a FIFO flag or the end of an iteration
        changes it
      - the order is free, and the response shows each such bit either before
-       or after its change
+       or after its change. A READ in the cycle right after a WRITE of
+       CONTROL.FB_RESET = 1 still shows LINK_UP as it was, and READs from the
+       second cycle after it show 0 until the link is up again.
    * - back-to-back READs
      - back-to-back responses, each 8 cycles after its READ, in order
    * - SWAP followed by a WRITE to SHADOW_COEF
