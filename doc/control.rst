@@ -241,8 +241,11 @@ in the FIFO, and a fill of 6 means that all 8 entries hold unread words and
 the next fb_clk edge overwrites the one being read. We therefore count a fill
 of 6 as an overflow, although 6 is still inside the slip window. With this
 rule no overwritten word reaches the capture unit without an OVERFLOW in the
-same cycle, which the unit bench checks with fb_clk running 2% fast. A phase
-drift of up to one word in either direction is absorbed without any event.
+same cycle, which the unit bench checks with fb_clk running 2% fast. A drift
+or step of up to one word in either direction, such as one missing fb_clk
+edge, is absorbed without any event. A step of two words early, such as two
+extra fb_clk edges, reaches a fill of 6 and sets OVERFLOW, which resets the
+link.
 
 The low side has no such margin. A slow fb_clk, or a step of three missing
 fb_clk edges, leaves the fill at 1 once fb_clk is back at its rate, and nothing
@@ -319,9 +322,13 @@ is the FIFO word that ``dpd_capture`` receives in cycle T0 + w.
 The capture fails when, in any cycle from the trigger pulse until the last
 feedback word is taken, the link is down, a slip, overflow or underflow pulse
 arrives, FB_RESET is 1, or a feedback word that is used has no read flag or
-has fb_valid at 0. For odd D both words of a pair are checked. capture_done
-and capture_failed then rise in the next cycle, and nothing more is written.
-A TRIGGER while the link is down gives them in cycle P + 1.
+has fb_valid at 0. A used word w is checked in cycle T0 + w, in which
+``dpd_capture`` receives it. For odd D both words of a pair are checked, and
+the first word used, word E - 1, is checked one cycle after it arrives,
+together with word E. capture_done and capture_failed then rise in the next
+cycle, and nothing more is written. A TRIGGER while the link is down gives
+them in cycle P + 1. A failure on word w thus gives ITERATION_CYCLES = w + 10,
+and E + 10 for word E - 1.
 
 SRAM ownership
 --------------
