@@ -182,9 +182,12 @@ Pivots and failures
   start of the preparation. An all-zero capture does this.
 - A single tone gives a rank-1 Gram matrix. Damped, every pivot after the
   first is about d, the solve completes and the update along the tone is
-  about g / (A + d), so it stays bounded by the damping. With DAMPING = 0 the
-  second or third pivot falls below the floor of 1 AU and the iteration fails
-  with FAIL_CAUSE 3.
+  about g / (A + d), so it stays bounded by the damping. This holds while d
+  stays above the rounding of the accumulated Gram matrix, which can make a
+  tone's matrix indefinite by more than d/2. At DAMPING = 0x0100 a tone
+  completes down to about -21 dBFS, and a weaker one can fail with
+  FAIL_CAUSE 3. With DAMPING = 0 the second or third pivot falls below the
+  floor of 1 AU and the iteration fails with FAIL_CAUSE 3.
 - On any failure the shadow bank is not written.
 
 Cycle budget

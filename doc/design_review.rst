@@ -202,7 +202,10 @@ way.
      - high
      - The floor is half the damping, as a rounding guard only. A largest
        diagonal of zero fails the iteration before the solve. A damped
-       single-tone solve completes with an update bounded by the damping.
+       single-tone solve completes with an update bounded by the damping
+       while the damping stays above the Gram matrix's rounding, down to
+       about -21 dBFS at DAMPING = 0x0100. Below that a tone can fail with
+       FAIL_CAUSE 3, which no bench run reaches.
      - test=tones (single tones, all-zero capture)
    * - C3
      - A swap during the shadow-bank write would make a mix of old and new
