@@ -241,7 +241,8 @@ in the FIFO, and a fill of 6 means that all 8 entries hold unread words and
 the next fb_clk edge overwrites the one being read. We therefore count a fill
 of 6 as an overflow, although 6 is still inside the slip window. With this
 rule no overwritten word reaches the capture unit without an OVERFLOW in the
-same cycle, which the unit bench checks with fb_clk running 2% fast. A drift
+same cycle. test=feedback checks that a burst of fast fb_clk cycles sets
+OVERFLOW and that the link comes up again. A drift
 or step of up to one word in either direction, such as one missing fb_clk
 edge, is absorbed without any event. A step of two words early, such as two
 extra fb_clk edges, reaches a fill of 6 and sets OVERFLOW, which resets the
