@@ -20,7 +20,7 @@ early-placed: $(RESULTS)/3_place.odb
 # The three mutants that survive the bench change no output; these proofs show it.
 mutant-proofs:
 	mkdir -p build/mutant-proofs
-	cd tests/mutants && for survivor in 9 91 94; do sby -f -d ../../build/mutant-proofs/survivor$$survivor survivor$$survivor.sby || exit 1; done
+	cd tests/mutants && for survivor in 11 91 94; do sby -f -d ../../build/mutant-proofs/survivor$$survivor survivor$$survivor.sby || exit 1; done
 
 # FOUR-STATE RESET SIMULATION
 reset-xcheck:

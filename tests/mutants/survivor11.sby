@@ -5,7 +5,7 @@ mode prove
 abc pdr
 
 [script]
-read -formal dpd_adapt_error.sv survivor9_mutant.sv survivor9_miter.sv
+read -formal dpd_adapt_error.sv survivor11_mutant.sv survivor11_miter.sv
 prep -top miter
 async2sync
 dffunmap
@@ -15,5 +15,5 @@ zinit -all
 
 [files]
 ../../rtl/dpd_adapt_error.sv
-survivor9_mutant.sv
-survivor9_miter.sv
+survivor11_mutant.sv
+survivor11_miter.sv
