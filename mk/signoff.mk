@@ -17,10 +17,11 @@ early-placed: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # EQUIVALENT MUTANTS
-# The three mutants that survive the bench change no output; these proofs show it.
+# The four mutants that survive the bench change no output; these proofs show it.
+# Survivor 16's proof has two tasks, which sby runs only under --prefix.
 mutant-proofs:
 	mkdir -p build/mutant-proofs
-	cd tests/mutants && for survivor in 11 91 94; do sby -f -d ../../build/mutant-proofs/survivor$$survivor survivor$$survivor.sby || exit 1; done
+	cd tests/mutants && for survivor in 11 16 91 94; do sby -f --sequential --prefix ../../build/mutant-proofs/survivor$$survivor survivor$$survivor.sby || exit 1; done
 
 # FOUR-STATE RESET SIMULATION
 reset-xcheck:

@@ -1,0 +1,9 @@
+module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic enable_low;
+  always_latch begin
+    if (!CLK) begin
+      enable_low = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_low;
+endmodule
