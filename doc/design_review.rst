@@ -357,9 +357,11 @@ why. A figure that release 1.1 has not measured yet is covered by release
        or the reset term dropped from a CSR enable. With the FIFO storage
        loading in every cycle, the reference itself would be wrong.
      - medium
-     - None in the present proofs. The three survivors (9, 91 and 94) lie in
-       the adaptation unit, whose logic the new gates do not enter, so no
-       proof reads a new enable. The rule is adopted for any later proof: a
+     - None in the present proofs. Survivors 11, 91 and 94 lie in the
+       adaptation unit, whose logic the new gates do not enter, so no proof
+       reads a new enable. The proof of survivor 16 models the adaptation
+       unit's clock gate (tests/mutants/clock_gate_latch.sv). The rule is
+       adopted for any later proof: a
        proof of gated logic models the gate, so that a register loads at an
        edge only if the enable was high in the low phase before it, and a
        mutant of a gate enable is never closed with the open model.
