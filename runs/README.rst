@@ -157,3 +157,13 @@ noted; a dash means the stage did not produce the figure.
      - 0
      - 0
      - 32,269 core, 52.82% used
+   * - :doc:`16-lane-window-uncertainty`
+     - ba921b7, 99f0b0c
+     - tree stage only, lane paths timed one corner a session with 30 ps of
+       setup uncertainty on the lane clocks; three lane-cell attempts
+     - -17.8 lanes (release 1.1 cells), -2.3 lanes (SDFHx4 registers)
+     - -
+     - -3.6, lanes at SS (SDFHx4 registers)
+     - -
+     - -
+     - -
