@@ -79,9 +79,40 @@ proc worst_slack {min_max} {
     return $worst
 }
 
+# CROWDED REGISTER GATES
+# Sign-off holds every flip-flop's clock pin to the kit's 60 ps of slew at TT, which
+# this session, at SS and FF, does not time. In run 17 the 32 flip-flops of one register
+# gate saw up to 69.4 ps at TT and 77.1 ps at SS on sign-off's extraction, and a clock
+# pin's slew at SS was 1.1 to 1.2 times its slew at TT. A gate that drives only
+# flip-flops, and whose flip-flops see more than ECO_GATE_SLEW_PS here, is split below.
+set gate_slew_limit $::env(ECO_GATE_SLEW_PS)
+set crowded_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL"} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {[llength $sinks] >= 2 && $worst > $gate_slew_limit} {
+        lappend crowded_gates $inst $sinks
+        utl::info FLW 866 [format "ECO: %s drives %d flip-flops with up to %.1f ps of clock slew" \
+            [$inst getName] [llength $sinks] $worst]
+    }
+}
+
 # NOTHING TO REPAIR
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {[llength $shift_cells] == 0 && $electrical == 0 &&
+if {[llength $shift_cells] == 0 && [llength $crowded_gates] == 0 && $electrical == 0 &&
     [worst_slack max] >= $setup_margin && [worst_slack min] >= $hold_margin} {
     utl::info FLW 871 "ECO: nothing to repair, database unchanged"
     file copy -force $::env(RESULTS_DIR)/6_0_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
@@ -147,6 +178,61 @@ source $::env(FASTROUTE_TCL)
 set global_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-verbose"}]
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$global_args
 global_route -start_incremental
+
+# GATE SPLIT
+# Each crowded gate gets a twin beside it with the same clock, enable and test enable.
+# The twin takes the half of the flip-flops, split at their median along the longer
+# side of their box, whose centre lies farther from the gate, and stands at that
+# centre until legalization.
+set split_count 0
+foreach {gate sinks} $crowded_gates {
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    lassign [$gate getLocation] gate_x gate_y
+    set halves {}
+    foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+        set count [llength $part]
+        set x [expr {round([::tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double($count))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double($count))}]
+        lappend halves [list $part $x $y [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    }
+    lassign [lindex [lsort -integer -index 3 $halves] end] moved x y
+
+    set twin [odb::dbInst_create $block [$gate getMaster] clock_gate_split$split_count]
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set twin_net [odb::dbNet_create $block clock_gate_split${split_count}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm GCLK] connect $twin_net
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set net_held [$gate_net isDoNotTouch]
+    $gate_net setDoNotTouch 0
+    foreach point $moved {
+        set iterm [lindex $point 0]
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $twin_net
+        $inst setDoNotTouch $held
+    }
+    $gate_net setDoNotTouch $net_held
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    utl::info FLW 867 "ECO: [llength $moved] of [llength $sinks] flip-flops of [$gate getName] moved to [$twin getName]"
+    incr split_count
+}
 
 # REPAIR
 repair_design_helper
