@@ -185,6 +185,7 @@ global_route -start_incremental
 # side of their box, whose centre lies farther from the gate, and stands at that
 # centre until legalization.
 set split_count 0
+set split_clock_nets {}
 foreach {gate sinks} $crowded_gates {
     set points {}
     foreach iterm $sinks {
@@ -231,13 +232,46 @@ foreach {gate sinks} $crowded_gates {
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED
     utl::info FLW 867 "ECO: [llength $moved] of [llength $sinks] flip-flops of [$gate getName] moved to [$twin getName]"
+    lappend split_clock_nets [[$gate findITerm CLK] getNet]
     incr split_count
+}
+
+# A net whose pins change loses its extraction in this session, so the leaf net that
+# feeds a twin, and every gate net below it, carries the clock earlier here than on the
+# routed database. In run 18 a scan link from a split gate's flip-flop to one on the
+# same leaf (u_csr/shadow_bank[49] to coef_active[48] SI) was repaired to +8 ps here and
+# read -0.9 ps at FF in sign-off. The clock pins below those leaf nets therefore take
+# ECO_SPLIT_HOLD_UNCERTAINTY_PS of hold uncertainty, in place of the clock's 8 ps, for
+# the repair below only.
+set split_clock_pins {}
+foreach net [lsort -unique $split_clock_nets] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name]} {
+            lappend split_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        } elseif {[string match ICG* $master_name]} {
+            foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$sink isInputSignal] && [string match SDF* [[[$sink getInst] getMaster] getName]]} {
+                    lappend split_clock_pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+                }
+            }
+        }
+    }
+}
+if {[llength $split_clock_pins]} {
+    set_clock_uncertainty -hold $::env(ECO_SPLIT_HOLD_UNCERTAINTY_PS) $split_clock_pins
+    utl::info FLW 865 "ECO: [llength $split_clock_pins] clock pins below the split gates' leaf nets take $::env(ECO_SPLIT_HOLD_UNCERTAINTY_PS) ps of hold uncertainty for the repair"
 }
 
 # REPAIR
 repair_design_helper
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
+if {[llength $split_clock_pins]} {
+    unset_clock_uncertainty -hold $split_clock_pins
+}
 utl::info FLW 873 "ECO functional mode after repair, new nets without parasitics"
 source flow/stage_report.tcl
 
