@@ -99,11 +99,13 @@ Findings
        [-22, 0] ps, and with 5% OCV on about 110 ps of unshared path no lane
        clock delay meets both sides in LVT.
      - high
-     - The lane clocks carry 8 ps uncertainty on both sides, because source
-       jitter is common to a lane's data and its clock. That leaves +-22 ps in
-       STA with OCV on top. The lane cells may be SLVT. The limits state this.
-     - sign-off sdc and slack on dac0_data to dac3_data at SS and FF, and the
-       per-lane skew table
+     - None within this output stage. The lane clocks carry the Targets' 30 ps
+       and 8 ps like every clock. SLVT lane cells and SDFHx4 lane registers
+       shorten the paths past the leaf, but both paths still lose about 22 ps
+       between early and late timing, and the window is missed: setup -2.2 ps
+       and hold -4.2 ps at SS in run 19. It stays on the pending list.
+     - sign-off slack on dac0_data to dac3_data at SS, TT and FF, the per-lane
+       skew table, and the three attempts timed at the tree stage in run 16
    * - R9
      - Sizing the outline from the synthesized area gives 57 to 64%
        utilization once scan, the clock tree, hold buffers and taps are placed,

@@ -915,16 +915,26 @@ Lane window
 - At the pins, every data edge of a lane must lie within +-30 ps of its lane
   clock's falling edge, at SS and FF. The DAC samples on the lane clock's rising
   edge, mid-bit.
-- A lane's data and its clock leave the same core_clk edge through the same
-  leaf, so source jitter is common to both. The lane clocks therefore carry
-  the 8 ps uncertainty on both sides instead of 30 ps for setup, which leaves
-  +-22 ps timed in STA, with the 5% OCV derates on top on the part of the two
-  paths that is not shared.
+- The lane clocks carry the uncertainty of every clock, 30 ps for setup and
+  8 ps for hold. A lane's data and its clock share the tree down to the lane's
+  leaf net, so STA removes the common path pessimism there, and only the two
+  paths past the leaf count. Setup then needs the late data path to be no
+  longer than the early clock path, and hold needs the early data path to be
+  no more than 22 ps shorter than the late clock path.
 - At SS a lane register's clock-to-output lags a bare forwarding cell by about
   50 ps (LVT), which alone breaks the window. The delay cell in each lane-clock
   path is matched to that clock-to-output, with the same cells in all four
   lanes.
-- The lane registers, their buffers and the lane-clock cells may be SLVT.
+- Every stage past the leaf loses 15 to 17% of its delay between early and
+  late timing at SS, from the 5% derates on delays and slews and the spread of
+  loads between bits. The shortest data path of the kit, a scan register's
+  clock-to-output and its port buffer, takes about 70 ps late at SS, and the
+  clock path must be at least as long, so about 22 ps of the window is lost
+  before routing. The window at the required uncertainty is therefore not met
+  with this output stage. With SDFHx4 lane registers, run 19 gives setup
+  -2.2 ps and hold -4.2 ps at SS, and setup -3.3 ps at FF, at worst.
+- The lane registers (SDFHx4), their buffers and the lane-clock cells may be
+  SLVT.
 - Each lane register and its data inverter stand within 5 um of the bit's
   port buffer, so that every bit of a lane has the same short path to its
   pin. Before the tree is built, the flow sets any that placement pulled
@@ -1004,8 +1014,8 @@ Timing plan
   extracted parasitics.
 - OCV: 5% derates, early and late, on cells and nets. The SRAM macros have a
   typical view only, so they take 10%, and their figures are estimates.
-- Uncertainty: 30 ps for setup and 8 ps for hold on every clock, except the
-  lane clocks, which carry 8 ps on both sides as derived above.
+- Uncertainty: 30 ps for setup and 8 ps for hold on every clock, the lane
+  clocks included.
 - Port budgets as in :doc:`interface`. The feedback and lane budgets are
   checked against the clock at the pins.
 - The lane clocks are generated clocks on their ports with ``-invert``. The

@@ -167,3 +167,34 @@ noted; a dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`17-release-1-2`
+     - 0b3061f
+     - fresh clone to GDS, ECO, whole sign-off, own checks and hand-off:
+       SIGNOFF FAIL on the lane window and on clock-pin slew at TT (69.4 ps)
+     - -3.3 (lanes, FF); +32.6 away from the lanes
+     - -
+     - -4.2, lanes at SS
+     - 0
+     - 0
+     - 32,269 core, 52.77% used
+   * - :doc:`17-release-1-2` (run 18)
+     - 7af998a
+     - ECO stage onwards on run 17's flow stages, three register gates split:
+       slew met, hold -0.9 ps at FF on a scan link beside a split gate
+     - -3.3 (lanes, FF)
+     - -
+     - -4.2, lanes at SS; -0.9 at FF away from the lanes
+     - 0
+     - 0
+     - 32,269 core
+   * - :doc:`17-release-1-2` (run 19)
+     - d4bf18c
+     - ECO stage onwards on run 17's flow stages, wider hold uncertainty below
+       the split gates: SIGNOFF FAIL on the lane window only, --release the
+       same (record 22 of 22)
+     - -3.3 (lanes, FF); +32.6 away from the lanes
+     - -
+     - -4.2, lanes at SS; +6.7 at FF away from the lanes
+     - 0
+     - 0
+     - 32,269 core, 52.84% used
