@@ -8,22 +8,28 @@ observation ADC's feedback link to its south, and it takes reset and scan from
 the north. These notes say what the top receives with the block and what it
 must provide. The ports and their behaviour are specified in :doc:`interface`.
 
-Every figure below names the run it comes from. They are from run 15
-(commit 65c8f50, release 1.1), recorded in the run record "Run 15: release
-1.1 signed off", unless a figure names run 11 (commit 846a997, release 1.0).
-Run 15 built the block from a clean checkout through the ECO stage, and the
-sign-off command gave SIGNOFF PASS on its routed database, also under the
-release bars. Our own checks passed on the same database, and the hand-off
-views, their abstract check and the lane table were made from it. Release 1.1
-is signed off at the specification's targets, with the power target of
-60.0 mW.
+Every figure below names the run it comes from. They are from run 19
+(commit d4bf18c, release 1.2), unless a figure names run 11 (commit 846a997,
+release 1.0). Run 19 took the flow stages before the ECO from run 17 (commit
+0b3061f), whose inputs to them are the same, and ran the ECO stage and
+everything after it. The sign-off command, our own checks, the hand-off views,
+their abstract check and the lane table all ran on the ECO stage's routed
+database.
 
-Against release 1.0 the top sees: the feedback inputs' shift-mode hold of
-300 ps after the strobe (specification), the Liberty views' supply pins and
-shift-mode views, the SRAM clock pins behind their gates, up to 17 ps later
-than release 1.0's at SS, and core_clk, fb_clk and scan_clk insertion delays
-5 to 28 ps longer (table below). The outline, the pins and the grid are
-unchanged.
+Release 1.2 is not signed off. With the specification's clock uncertainty on
+the lane clocks, its lane pins miss the DAC lane window in the setup check at
+SS, TT and FF and in the hold check at SS (see Lane clocks). These are the
+only checks of the sign-off command that failed. Our own checks, the abstract
+check and the lane table passed on the same database, and the power of
+59.0 mW meets the target of 60.0 mW.
+
+Against release 1.1 the top sees the lane clocks timed with 30 ps of setup
+uncertainty, which the lane window misses, lane registers of SDFHx4 (SLVT)
+and three more register clock gates. The layout figures moved slightly, and
+the insertion delays and the views' port figures by up to a few tens of ps
+(tables below). The outline, the pins and the grid are unchanged. The
+feedback link's reset on a lasting slip and the range of PA_GAIN are port
+behaviour, given in :doc:`interface`.
 
 Some limits remain, and the top must allow for them:
 
@@ -94,7 +100,7 @@ the repository.
      - runs/lane_skew.csv, kept in the repository
      - the earliest and latest data edge of each lane against its lane
        clock's falling edge at the pins, at SS and FF
-     - OCV (sign-off times the window with it)
+     - OCV and clock uncertainty (sign-off times the window with both)
 
 GDS and netlists
 ~~~~~~~~~~~~~~~~
@@ -110,7 +116,7 @@ LEF
 ~~~
 
 - Read it after the technology LEF. The macro is 150.066 um by 224.370 um
-  (runs 11 and 15) with its origin at the lower left. SYMMETRY X Y allows mirrored
+  (runs 11 and 19) with its origin at the lower left. SYMMETRY X Y allows mirrored
   copies.
 - Signal pins are 0.024 um by 0.192 um rectangles that touch the die edge, on
   M4 (west and east, horizontal) or M5 (north and south, vertical).
@@ -199,7 +205,7 @@ Liberty
        - early 0.90, late 1.10
        - early 0.90, late 1.10
      * - clock uncertainty, setup and hold
-       - core_clk and fb_clk 30 ps and 8 ps, each lane clock 8 ps and 8 ps
+       - every clock, the lane clocks included, 30 ps and 8 ps
        - scan_clk 30 ps and 8 ps
 
   Flat timing of the block with these derates and uncertainty needs more
@@ -210,90 +216,90 @@ Liberty
   involve them, such as the insertion delays to their clock pins, are
   estimates.
 
-What flat timing of run 15 adds to the func views, from ``make
+What flat timing of run 19 adds to the func views, from ``make
 abstract-check`` (largest over each group of ports):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports, run 15
+   * - Ports, run 19
      - SS
      - TT
      - FF
    * - combiner inputs, setup and hold with derates and uncertainty
-     - +52.8 ps, +31.1 ps
-     - +46.1 ps, +24.4 ps
-     - +42.6 ps, +20.8 ps
+     - +49.0 ps, +27.5 ps
+     - +43.7 ps, +22.0 ps
+     - +40.9 ps, +19.2 ps
    * - feedback inputs, as above
-     - +37.3 ps, +15.9 ps
-     - +35.6 ps, +14.0 ps
-     - +34.7 ps, +13.0 ps
+     - +38.0 ps, +16.7 ps
+     - +35.9 ps, +14.4 ps
+     - +34.8 ps, +13.2 ps
    * - reset and scan inputs, as above
-     - +55.9 ps, +30.9 ps
-     - +49.8 ps, +25.8 ps
-     - +46.3 ps, +22.9 ps
+     - +56.1 ps, +30.8 ps
+     - +49.7 ps, +25.5 ps
+     - +46.2 ps, +22.8 ps
    * - combiner outputs, clock-to-output later and earlier with derates
-     - +19.4 ps, -37.4 ps
-     - +14.3 ps, -26.3 ps
-     - +11.5 ps, -20.6 ps
+     - +18.6 ps, -35.6 ps
+     - +13.6 ps, -25.3 ps
+     - +11.0 ps, -20.2 ps
    * - lane outputs, as above
-     - +16.7 ps, -34.2 ps
-     - +12.8 ps, -25.2 ps
-     - +10.8 ps, -20.7 ps
+     - +16.4 ps, -32.8 ps
+     - +12.5 ps, -23.9 ps
+     - +10.5 ps, -19.9 ps
    * - lane clocks, as above
-     - +17.4 ps, -40.6 ps
-     - +13.4 ps, -31.0 ps
-     - +11.3 ps, -26.2 ps
+     - +17.7 ps, -41.6 ps
+     - +13.5 ps, -31.6 ps
+     - +11.3 ps, -26.6 ps
    * - scan outputs, as above
-     - +28.9 ps, -52.1 ps
-     - +21.5 ps, -38.2 ps
-     - +17.4 ps, -31.5 ps
+     - +28.4 ps, -53.5 ps
+     - +21.3 ps, -38.4 ps
+     - +17.3 ps, -31.4 ps
 
 Even without derates the earliest clock-to-output lies before the view's:
-by up to 19.2 ps (combiner), 18.8 ps (lanes), 24.7 ps (lane clocks) and
-27.9 ps (scan outputs) at SS, and 10.2 ps, 10.9 ps, 15.6 ps and 16.5 ps at FF,
+by up to 18.3 ps (combiner), 17.3 ps (lanes), 25.2 ps (lane clocks) and
+27.0 ps (scan outputs) at SS, and 9.7 ps, 10.0 ps, 16.0 ps and 14.8 ps at FF,
 because the early analysis sees smaller load capacitances. Hold at the top
 must allow for this.
 
-In shift mode, from the views and their check on run 15's database:
+In shift mode, from the views and their check on run 19's database:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports, shift mode, run 15
+   * - Ports, shift mode, run 19
      - SS
      - TT
      - FF
    * - combiner inputs, setup and hold with derates and uncertainty
-     - +62.4 ps, +41.0 ps
-     - +53.8 ps, +32.2 ps
-     - +49.0 ps, +27.3 ps
+     - +57.4 ps, +36.1 ps
+     - +50.4 ps, +28.9 ps
+     - +46.6 ps, +25.0 ps
    * - feedback inputs, as above
-     - +52.7 ps, +31.8 ps
-     - +47.5 ps, +26.3 ps
-     - +44.4 ps, +23.0 ps
+     - +51.7 ps, +30.8 ps
+     - +46.6 ps, +25.4 ps
+     - +43.8 ps, +22.3 ps
    * - reset and scan inputs, as above
-     - +77.3 ps, +40.8 ps
-     - +67.8 ps, +33.6 ps
-     - +62.2 ps, +29.5 ps
+     - +72.1 ps, +39.4 ps
+     - +60.8 ps, +32.4 ps
+     - +60.4 ps, +28.6 ps
    * - combiner outputs, clock-to-output later and earlier with derates
-     - +29.3 ps, -52.5 ps
-     - +22.1 ps, -38.1 ps
-     - +18.0 ps, -30.7 ps
+     - +27.2 ps, -47.7 ps
+     - +20.5 ps, -35.2 ps
+     - +16.8 ps, -28.8 ps
    * - lane outputs, as above
-     - +26.6 ps, -49.3 ps
-     - +20.6 ps, -37.0 ps
-     - +17.3 ps, -30.8 ps
+     - +25.0 ps, -44.9 ps
+     - +19.3 ps, -33.8 ps
+     - +16.3 ps, -28.6 ps
    * - scan outputs, as above
-     - +38.8 ps, -67.2 ps
-     - +29.3 ps, -50.0 ps
-     - +24.0 ps, -41.6 ps
+     - +37.0 ps, -65.7 ps
+     - +28.1 ps, -48.3 ps
+     - +23.1 ps, -40.0 ps
 
 Without derates the earliest clock-to-output of shift mode lies up to
-24.7 ps (combiner), 24.2 ps (lanes) and 33.4 ps (scan outputs) before the
-view's at SS, and 13.9 ps, 14.7 ps and 20.2 ps at FF.
+22.0 ps (combiner), 21.0 ps (lanes) and 30.7 ps (scan outputs) before the
+view's at SS, and 12.7 ps, 12.9 ps and 17.8 ps at FF.
 
 SPEF
 ~~~~
@@ -369,12 +375,12 @@ so the check takes each input's setup and hold from the port's worst slack
 and its arrival from scan_clk, which gives the same figure as the worst
 path.
 
-On run 15's database, in the make run of the release, the check passed: 248
+On run 19's database, in the make run of the release, the check passed: 248
 LEF pins agreed with the database, VDD and VSS were pg_pin groups related on
 all 246 signal pins at the nominal voltage of each corner, and each header
 gave the SDC's 9 (func) or 4 (shift) derate and uncertainty lines. In func
 mode 754 Liberty values at each corner, and in shift mode 746, lay within
-0.49 ps of flat timing (tolerance 2 ps). Release 1.0's views (run 11) lay
+0.09 ps of flat timing (tolerance 2 ps). Release 1.0's views (run 11) lay
 within 0.13 ps.
 
 ``make abstract-check-faults`` (in HANDOFF_FAULT_CHECKS) runs the check on
@@ -399,7 +405,7 @@ Physical
    :widths: 40 30 30
 
    * - Outline
-     - Run 15
+     - Run 19
      - The specification's limit
    * - die
      - 150.066 um x 224.370 um, 33,670.3 um²
@@ -411,12 +417,12 @@ Physical
      - 146.286 um x 220.590 um
      -
    * - utilization of the core
-     - 52.82%
+     - 52.84%
      - 53%, within one point
 
 The long edges face east and west. The seven SRAMs form a band along the north
 edge, and the north pins sit east of it. Signals and clocks are routed on M2
-to M7, and run 15 has no signal wire on M1, M8 or M9. M8 and M9 are left free
+to M7, and run 19 has no signal wire on M1, M8 or M9. M8 and M9 are left free
 for the top, which may route over the block there.
 
 Pin map
@@ -477,18 +483,18 @@ the block must be judged again with the top's pitch.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - IR drop, static, run 15
+   * - IR drop, static, run 19
      - VDD
      - VSS
    * - limit, from the crossings down (3% of 0.70 V)
      - 21 mV
      - 21 mV
-   * - measured at 58.9 mW (estimate)
+   * - measured at 59.0 mW (estimate)
      - 0.35% (2.47 mV)
-     - 0.34% (2.36 mV)
-   * - measured over an adaptation, 72.3 mW (make adapt-power, estimate)
+     - 0.30% (2.11 mV)
+   * - measured over an adaptation, 72.4 mW (make adapt-power, estimate)
      - 0.37% (2.55 mV)
-     - 0.34% (2.41 mV)
+     - 0.31% (2.19 mV)
 
 The power is that of the sustained workload on the final netlist at TT.
 34.9 mW of it is the SRAMs (release 1.0: 53.7 mW, before their clocks were
@@ -526,58 +532,63 @@ Clocks
      - the tester clock, used only while scan_mode is 1
 
 Both functional clocks pass a clock multiplexer that selects scan_clk in
-shift mode. The SRAM clock pins hang on the core_clk register tree.
+shift mode. The SRAM clock pins hang on the core_clk register tree, and so do
+the register clock gates. The ECO stage splits in two the three CSR register
+gates whose 32 flip-flops saw more than 55 ps of clock slew at SS. Each twin
+(clock_gate_split0 to 2) takes 16 of the flip-flops and has the same clock and
+enable as its gate, so the block has 37 register gates in place of the
+specification's 34.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Insertion delay, run 15
+   * - Insertion delay, run 19
      - SS
      - TT
      - FF
    * - core_clk, mean at the registers (sign-off)
-     - 239.1 ps
-     - 183.2 ps
-     - 154.5 ps
+     - 234.4 ps
+     - 179.5 ps
+     - 151.2 ps
    * - core_clk, latest and skew (own script)
-     - 264.0 ps, 44.3 ps
+     - 261.9 ps, 42.4 ps
      -
-     - 186.7 ps, 44.0 ps
+     - 183.0 ps, 44.6 ps
    * - core_clk, earliest to latest rising (Liberty view)
-     - 212.0 to 271.8 ps
-     - 163.6 to 219.2 ps
-     - 138.5 to 194.5 ps
+     - 211.3 to 269.6 ps
+     - 160.6 to 215.6 ps
+     - 133.8 to 190.4 ps
    * - fb_clk, mean at the registers (sign-off)
-     - 133.8 ps
-     - 100.3 ps
-     - 82.7 ps
+     - 134.4 ps
+     - 100.7 ps
+     - 82.9 ps
    * - fb_clk, latest and skew (own script)
-     - 143.9 ps, 27.0 ps
+     - 144.7 ps, 29.6 ps
      -
-     - 93.0 ps, 22.1 ps
+     - 91.7 ps, 22.9 ps
    * - fb_clk, earliest to latest rising (Liberty view)
-     - 108.0 to 149.6 ps
-     - 80.7 to 114.7 ps
-     - 66.1 to 97.1 ps
+     - 106.9 to 151.0 ps
+     - 79.3 to 115.0 ps
+     - 64.6 to 96.2 ps
    * - scan_clk in shift mode, mean (sign-off)
-     - 442.4 ps
-     - 342.7 ps
-     - 286.9 ps
+     - 412.5 ps
+     - 320.2 ps
+     - 269.5 ps
    * - scan_clk in shift mode, latest and skew over both trees (own script)
-     - 466.6 ps, 44.3 ps
+     - 439.5 ps, 42.4 ps
      -
-     - 319.4 ps, 47.6 ps
+     - 301.4 ps, 48.4 ps
    * - scan_clk in shift mode, earliest to latest rising (Liberty view)
-     - 405.1 to 470.4 ps
-     - 316.1 to 375.9 ps
-     - 261.5 to 325.4 ps
+     - 379.7 to 441.7 ps
+     - 294.2 to 352.6 ps
+     - 243.9 to 306.5 ps
 
 The view's figures are nominal. The own script takes each arrival midway
 between early and late timing with the SDC's derates. Both include the SRAM
 clock pins. Release 1.0 (run 11) gave core_clk 234.1 ps mean and 34.7 ps
-skew, fb_clk 117.3 ps and 8.2 ps, and scan_clk 414.4 ps mean at SS; the gates
-in the place of leaf buffers account for the rise.
+skew, fb_clk 117.3 ps and 8.2 ps, and scan_clk 414.4 ps mean at SS. The gates
+in the place of leaf buffers account for the difference.
 
 Lane clocks
 ~~~~~~~~~~~
@@ -585,28 +596,38 @@ Lane clocks
 dac_lclk[3:0] are outputs. Each is core_clk inverted, taken from the same
 leaf of the core_clk tree as its lane's 16 output registers through a delay
 cell, the forwarding cell (held low when scan_mode is 1) and a port buffer.
-At our pins every edge of dacN_data lies within +-30 ps of the falling edge of
-dac_lclk[N], at SS and FF. The top routes each lane's 16 data bits and its
-clock as one matched group to the DAC, and its mismatch comes on top of our
-window. The skew between lanes, up to 80 ps, is absorbed by the DAC's FIFO.
+The lane registers are SDFHx4 (SLVT). Every edge of dacN_data must lie
+within +-30 ps of the falling edge of dac_lclk[N] at our pins, at SS and FF.
+
+The nominal lane table, without OCV or clock uncertainty, keeps every data
+edge within the +-30 ps. Timed as sign-off times it, with 5% OCV and the
+required 30 ps of setup and 8 ps of hold uncertainty on the lane clocks, our
+pins miss the window. The table below gives the worst setup and hold slack
+at the lane pins at SS and FF. At TT the worst setup slack is -3.1 ps
+(dac3_data[10]) and hold is met. The top must allow for this shortfall.
+
+The top routes each lane's 16 data bits and its clock as one matched group to
+the DAC, and its mismatch comes on top of our window. The skew between lanes,
+up to 80 ps, is absorbed by the DAC's FIFO.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Lane window, run 15
+   * - Lane window, run 19
      - SS
      - FF
    * - data minus lane clock, earliest to latest over all lanes (lane table,
-       without OCV)
-     - -2.9 to +3.2 ps
-     - -1.8 to +2.8 ps
+       without OCV or uncertainty)
+     - -13.9 to -9.9 ps
+     - -8.4 to -3.3 ps
    * - lane to lane, lane clock arrival
-     - 5.4 ps (321.3 to 326.8 ps)
-     - 8.2 ps (202.3 to 210.5 ps)
-   * - sign-off with 5% OCV, worst setup and hold slack at the lane pins
-     - +5.2 ps (dac1_data[5]), +5.8 ps (dac2_data[5])
-     - +11.9 ps (dac1_data[5]), +13.0 ps (dac3_data[4])
+     - 8.3 ps (325.4 to 333.7 ps)
+     - 6.9 ps (204.7 to 211.6 ps)
+   * - sign-off with 5% OCV, 30 ps setup and 8 ps hold uncertainty, worst
+       setup and hold slack at the lane pins
+     - -2.2 ps (dac3_data[7]), -4.2 ps (dac1_data[9])
+     - -3.3 ps (dac3_data[10]), +6.7 ps (dac1_data[9])
 
 Port budgets
 ------------
@@ -614,7 +635,7 @@ Port budgets
 The combiner and reset budgets count from the mean arrival of core_clk at our
 port registers, the feedback and lane budgets from the clock at our pins.
 Every port is timed with a BUFx4 driver and a 5 fF load. The last column
-gives what the Liberty views of run 15 need at our pins, nominal and over
+gives what the Liberty views of run 19 need at our pins, nominal and over
 the ports of each group, read from the view files with clock-to-output
 interpolated at 5 fF (an own reading, not a committed script). A negative setup lets the data arrive after the
 clock edge at our clock pin.
@@ -626,44 +647,45 @@ clock edge at our clock pin.
    * - Ports
      - Our budget
      - The top must
-     - Views, run 15, SS and FF
+     - Views, run 19, SS and FF
    * - cmb_in_data, cmb_in_valid, cmb_in_flag
      - 650 ps input delay
      - deliver the combiner's data within 650 ps of the core_clk edge
-     - setup -83.9 to +26.7 ps and -75.7 to -30.6 ps, hold 14.8 to 115.5 ps
-       and 54.9 to 98.8 ps
+     - setup -87.1 to -46.9 ps and -75.6 to -61.0 ps, hold 85.5 to 117.0 ps
+       and 78.5 to 98.6 ps
    * - cmb_st_data, cmb_st_valid
      - 650 ps output delay
      - capture the status stream within the 650 ps of the cycle left to its
        side
-     - clock-to-output 348.3 to 388.6 ps and 210.7 to 229.3 ps
+     - clock-to-output 345.1 to 371.5 ps and 208.1 to 220.1 ps
    * - fb_data, fb_valid
      - valid from 300 ps before to 300 ps after the fb_clk rising edge at our
        pins
      - route fb_clk with its data so that this window holds at our pins
-     - setup -80.8 to -46.3 ps and -52.6 to -32.3 ps, hold 78.4 to 118.6 ps
-       and 48.1 to 75.3 ps
+     - setup -77.3 to -33.3 ps and -48.6 to -27.4 ps, hold 67.9 to 116.2 ps
+       and 43.9 to 72.1 ps
    * - dac0_data to dac3_data, dac_lclk
      - every data edge within +-30 ps of its lane clock's falling edge
+       (missed at the required uncertainty, see Lane clocks)
      - keep each lane matched to its clock from our pins to the DAC
-     - clock-to-output 325.4 to 334.2 ps and 205.0 to 215.5 ps; lane clocks
-       328.3 to 348.8 ps and 206.6 to 226.5 ps
+     - clock-to-output 317.0 to 327.3 ps and 199.8 to 209.7 ps; lane clocks
+       332.3 to 353.7 ps and 208.9 to 226.8 ps
    * - core_rst_n, scan_mode, scan_en, scan_in, scan_out
      - 500 ps input or output delay
      - meet the same budget from its side
-     - core_rst_n setup 81.9 to 91.0 ps and 31.2 to 39.9 ps
+     - core_rst_n setup 91.8 to 96.2 ps and 33.1 to 44.8 ps
 
 The feedback window
 ~~~~~~~~~~~~~~~~~~~
 
 fb_data and fb_valid must be valid from 300 ps before to 300 ps after the
-rising edge of fb_clk at our pins. The SS view of run 15 needs them stable
-from 46.3 ps after the edge to 118.6 ps after it, since each fb_data register
-now has only its port buffer in front of it and its clock arrives later than
-its data; with the derates and uncertainty of sign-off it needs at most
-37.3 ps more setup and 15.9 ps more hold. That leaves at least 309 ps on the
-early side and 165 ps on the late side of the window at SS, and 297 ps and
-211 ps at FF (release 1.0, run 11: 111 ps and 265 ps at SS, with two or three
+rising edge of fb_clk at our pins. The SS view of run 19 needs them stable
+from 33.3 ps after the edge to 116.2 ps after it, since each fb_data register
+has only its port buffer in front of it and its clock arrives later than
+its data. With the derates and uncertainty of sign-off it needs at most
+38.0 ps more setup and 16.7 ps more hold. That leaves at least 295 ps on the
+early side and 167 ps on the late side of the window at SS, and 292 ps and
+214 ps at FF (release 1.0, run 11: 111 ps and 265 ps at SS, with two or three
 buffers in front of each register). Any delay that the top adds to
 fb_clk and not to the data moves the window at our pins by as much.
 
@@ -714,11 +736,11 @@ the capture and the readback addresses over the status stream.
 
 Chain i runs from scan_in[i] to scan_out[i]. Every flip-flop is an SDFH with
 only a QN output, so a chain of odd length inverts (chains 0, 1, 3 and 5
-in run 15). In func mode the budget of scan_in[7] counts from fb_clk, because
+in run 19). In func mode the budget of scan_in[7] counts from fb_clk, because
 chain 7 starts with the fb_clk flip-flops, and those of every other scan port
 from core_clk. In shift mode they count from scan_clk, and the shift views
 give them against scan_clk at our pin, nominal and over the ports of each
-group (views written from run 15's database, read as above):
+group (views written from run 19's database, read as above):
 
 .. list-table::
    :header-rows: 1
@@ -728,20 +750,20 @@ group (views written from run 15's database, read as above):
      - SS
      - FF
    * - core_rst_n, setup and hold
-     - -111.2 to -102.1 ps, 214.4 to 240.7 ps
-     - -96.1 to -87.3 ps, 163.0 to 165.3 ps
+     - -76.6 to -72.2 ps, 172.9 to 199.2 ps
+     - -80.1 to -68.3 ps, 136.8 to 138.2 ps
    * - scan_en, setup and hold
-     - 191.2 to 216.1 ps, 261.8 to 282.8 ps
-     - 97.5 to 134.2 ps, 176.6 to 178.4 ps
+     - 226.4 to 252.4 ps, 285.1 to 296.6 ps
+     - 116.4 to 147.5 ps, 212.3 to 219.3 ps
    * - scan_in, setup and hold
-     - -302.4 to -193.0 ps, 239.8 to 355.5 ps
-     - -199.2 to -123.4 ps, 156.7 to 227.7 ps
+     - -286.2 to -133.9 ps, 182.0 to 336.4 ps
+     - -190.0 to -82.1 ps, 116.3 to 217.6 ps
    * - scan_out, clock-to-output at 5 fF
-     - 558.7 to 776.3 ps
-     - 353.0 to 479.5 ps
+     - 544.0 to 741.0 ps
+     - 349.8 to 462.4 ps
    * - scan_clk, earliest to latest rising at the registers
-     - 405.1 to 470.4 ps
-     - 261.5 to 325.4 ps
+     - 379.7 to 441.7 ps
+     - 243.9 to 306.5 ps
 
 scan_mode has no arcs, because it is held through the test, so the top must
 set it before the first shift edge.
@@ -750,7 +772,7 @@ set it before the first shift edge.
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Scan chains, run 15
+   * - Scan chains, run 19
      - Flip-flops
      - Clock domain
    * - 0, 1, 3, 5
@@ -760,15 +782,13 @@ set it before the first shift edge.
      - 1,036 each
      - core_clk
    * - 7
-     - 1,036, the fb_clk flip-flops first and then core_clk flip-flops (522
-       and 505 of 1,027 in run 11; not counted again in run 15)
+     - 1,036, the 522 fb_clk flip-flops first and then 514 core_clk flip-flops
      - fb_clk, then core_clk
    * - all
      - 8,284, every flip-flop with the 72 spare flip-flops, flushed in the
        shift simulation of the routed netlist in 1,292 cycles
      -
 
-In run 15 shift mode meets setup and hold at SS, TT and FF. The smallest hold
-slack is +5.9 ps at FF, on the scan link from u_csr/coef_active[46] to
-u_adapt/delta_imaginary[6]; at SS it is +15.1 ps, from scan_in[4] to its
-first scan flip-flop.
+In run 19 shift mode meets setup and hold at SS, TT and FF. The smallest hold
+slack is +6.0 ps at FF and +8.1 ps at SS, both from scan_in[4] to its first
+scan flip-flop.
