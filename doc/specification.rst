@@ -404,7 +404,7 @@ coefficient write of the adaptation or a FIFO word write:
      - scan_en
 
 Each SRAM's clock pin against its port registers, from ``make sram-clock``
-(scripts/sram_clock.tcl) on run 15's final database (release 1.1) with
+(scripts/sram_clock.tcl) on run 19's final database (release 1.2) with
 sign-off's SS extraction, arrivals in ps midway between early and late timing
 (estimates, since the macros have a typical view only):
 
@@ -418,57 +418,60 @@ sign-off's SS extraction, arrivals in ps midway between early and late timing
      - Pin minus outputs
      - Enable setup, hold
    * - u_cap_in0
-     - 263.2
-     - 233.3
-     - 29.9
-     - 19.6
-     - 576.7, 209.9
+     - 260.4
+     - 233.8
+     - 26.6
+     - 23.9
+     - 537.4, 255.3
    * - u_cap_in1
-     - 253.9
-     - 233.4
-     - 20.5
-     - 10.2
-     - 622.7, 185.1
+     - 251.3
+     - 233.8
+     - 17.5
+     - 14.9
+     - 635.3, 177.8
    * - u_cap_fb0
-     - 247.2
-     - 239.1
-     - 8.1
-     - 6.9
-     - 550.5, 257.8
+     - 255.1
+     - 245.4
+     - 9.7
+     - 27.4
+     - 560.9, 244.5
    * - u_cap_fb1
-     - 242.5
-     - 239.1
-     - 3.4
-     - 2.6
-     - 661.7, 162.1
+     - 250.5
+     - 245.3
+     - 5.2
+     - 22.9
+     - 548.5, 258.0
    * - u_jac0
-     - 264.0
-     - 235.5
-     - 28.5
-     - 18.1
-     - 579.6, 220.3
+     - 261.3
+     - 238.3
+     - 23.0
+     - 28.6
+     - 558.1, 239.7
    * - u_jac1
-     - 251.5
-     - 236.7
-     - 14.8
-     - 9.3
-     - 634.8, 181.6
+     - 245.5
+     - 235.2
+     - 10.3
+     - 14.0
+     - 594.3, 220.9
    * - u_jac2
-     - 247.0
-     - 236.8
-     - 10.2
-     - 8.3
-     - 583.0, 231.4
+     - 244.9
+     - 237.6
+     - 7.3
+     - 16.4
+     - 642.0, 175.1
 
-At FF the pins lie 10.7 to 38.8 ps after their input registers, the enable
-hold is at least 68.2 ps, and min_period leaves 843 ps at both corners. In
+At FF the pins lie 7.7 to 31.6 ps after their input registers, the enable
+hold is at least 71.4 ps, and min_period leaves 843 ps at both corners. In
 run 11, without the gates, the pins lay 3.8 to 12.6 ps (SS) and 11.6 to
 18.8 ps (FF) after their input registers, so the gates move the latest pins
-up to 17 ps later at SS; sign-off hold and setup on the SRAM paths pass in run
-15.
+up to 14 ps later at SS; sign-off hold and setup on the SRAM paths pass in run
+19.
 
 The register gates hold 899 flip-flops in 34 gates: 299 in the CSR, 144 in
-the fabric and 456 in the FIFO. The rules below keep them correct and let the
+the fabric and 456 in the FIFO. The ECO stage splits a gate whose flip-flops see
+more than 55 ps of clock slew at SS, since the kit allows 60 ps at TT, into two
+gates with the same clock, enable and test enable. In run 19 three CSR bank
+gates were split, so the layout holds 37 register gates. The rules below keep them correct and let the
 tree treat each of them as a leaf.
 
 - A register gate drives flip-flops only, and never more than 32.
@@ -1003,9 +1006,10 @@ to the last shadow-bank write, with the same SRAM figures. It takes the second
 adaptation, in which samples flow between the STATUS reads. These figures are
 reported and not bounded.
 
-Release 1.1's closing run (run 15, commit 65c8f50) measured power_mw 58.87 mW
-in the workload window and 72.29 mW over the adaptation (release 1.0: 79.34
-and 91.89 mW). Both rest on the SRAMs' typical-only view and are estimates.
+Release 1.2's run 19 (commit d4bf18c) measured power_mw 59.02 mW in the
+workload window and 72.44 mW over the adaptation (release 1.1, run 15: 58.87
+and 72.29 mW; release 1.0: 79.34 and 91.89 mW). All rest on the SRAMs'
+typical-only view and are estimates.
 
 Timing plan
 -----------
