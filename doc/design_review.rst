@@ -480,6 +480,18 @@ equivalence, LVS, the scan shift of 8,284 flip-flops and the utilization of
 52.82% passed, and runs/spare_cells.csv lists the spares of this run (P5).
 The clock-pin slew at TT is 51.2 ps against the kit's 60 ps.
 
+Run 19 (commit d4bf18c), release 1.2, covered the same rows with the lane
+clocks at 30 ps of setup uncertainty. The gating bench, the scramble test and
+the four-state reset simulation passed (P1, P2, P8, P10). Sign-off hold passed
+away from the lane pins at SS, TT and FF in both modes, +6.7 ps at FF at the
+register inputs and +6.0 ps in shift mode (P2, P3, P6, P9). The fb_clk port
+registers lie within 19.3 ps of their mean at SS (P3, P9). Power is 59.02 mW
+(P4, P13). Structure, equivalence, LVS, the scan shift of 8,284 flip-flops and
+the utilization of 52.84% passed, and runs/spare_cells.csv lists the spares of
+this run (P5). The clock-pin slew at TT is 44.2 ps, after the ECO split three
+register gates whose flip-flops had read 69.4 ps in run 17. The lane window
+fails (R8).
+
 Every finding but P12 was accepted, and P12 has its reason in the row. None
 was answered by relaxing a requirement or the power target. P11 and P12 stay
 open, and P7's rule holds for every later proof.
