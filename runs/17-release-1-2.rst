@@ -13,6 +13,47 @@ Release 1.2 is commit d4bf18c, run 19. It is **not signed off**: the sign-off
 command gave SIGNOFF FAIL on the lane window alone, and the same under the
 release bars.
 
+The two design fixes
+--------------------
+
+Both were mended in the RTL before run 17, each with a bench run that failed on
+the release 1.1 RTL and passed on the mended one.
+
+- The feedback link left UP only on an overflow or an underflow. A step of
+  three missing fb_clk edges, or fb_clk 1% slow until SLIP showed, left a
+  synchronized fill of 1, which is neither, so the link stayed up, SLIP fired
+  in every cycle and every capture failed with FAIL_CAUSE 1 until a host
+  FB_RESET. The link now goes down when the fill is outside the slip window in
+  two cycles in a row, and comes up again at a fill of 4 (rtl/dpd_fb_rx.sv).
+  test=link_slip on the release 1.1 RTL:
+
+  .. code-block:: text
+
+     ERROR cycle 9067: three missing fb_clk edges: STATUS reads 0x04000112, expected 0x00000012 under mask 0x0000ffff
+     ERROR cycle 9100: after three missing fb_clk edges: TRIGGER ends with STATUS 0x01010114, expected READY
+     BENCH FAIL: test link_slip, 9 errors
+
+- The divider saturated its quotient for every PA_GAIN up to 0x1000, so R was
+  about 4.0 and the error former used G = 0.25 for any gain from 1 to 0x1000.
+  A WRITE of PA_GAIN below 0x1000 is now refused with BAD_COMMAND and leaves
+  the register unchanged (rtl/dpd_csr.sv); the saturation covers 0x1000 alone.
+  test=pa_gain_range on the release 1.1 RTL:
+
+  .. code-block:: text
+
+     ERROR cycle 61: PA_GAIN after a WRITE of 0x00000c00: 0x0004 reads 0x00000c00, expected 0x00004000
+     ERROR cycle 71: WRITE of 0x00000c00 to PA_GAIN: STATUS reads 0x00000010, expected 0x00001000 under mask 0x00001f00
+     BENCH FAIL: test pa_gain_range, 9 errors
+
+  Three existing cases wrote a gain below 0x1000 (the low_gain vector case,
+  the register walk of test=registers and one write of the gating bench's
+  readback_all); each now writes an accepted gain or expects the refusal, and
+  their vectors were regenerated. The divider's saturation no longer changes
+  an output that the bench reaches, so its reset mutant survives (survivor 16);
+  make mutant-proofs proves it equivalent.
+
+Both bench runs pass on run 19's netlist in sign-off's gate-level simulation.
+
 Run 17: clock-pin slew at TT
 ----------------------------
 
